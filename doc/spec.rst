@@ -1,0 +1,418 @@
+Likasi-ALF specification
+========================
+
+Likasi-ALF is the luma adaptive loop filter of the video decoder. It takes the
+deblocked and the pre-deblocking luma of one vertical stripe, two adjacent
+samples per cycle, gives every 4x4 block one of 25 classes, and filters every
+sample with the 7x7 diamond of its class and of its CTU's filter set. A fixed
+5x5 filter and the pre-deblocking sample feed each lane as two extra taps. The
+block is hardened flat in ASAP7 at 1.125 GHz with five SRAM macros and about
+50,000 standard cells. The memory fabric's 512-bit reference-fetch bus passes
+through it in two register stages that take no part in filtering.
+
+This document is the specification that the RTL, the reference model
+(``model/alf_model.py``) and the testbench are written from. Port timing and
+the rules for the host are repeated in more detail in the interface notes
+(``doc/interface.rst``).
+
+Stream and data format
+----------------------
+
+A stripe is 256 columns wide and the full picture height ``H`` tall. Columns
+0 to 3 and 252 to 255 are the apron, which the host supplies (padded at the
+picture's left and right edges), so the block never pads horizontally. The
+block outputs columns 4 to 251, which is 248 columns or 62 blocks of four.
+
+An input beat carries two adjacent columns (2k, 2k+1) of one line, and a line
+is 128 beats, left to right. Lines come top to bottom, line 0 first.
+
+.. list-table:: Sample beat (``pix_in_side[0]`` = 0)
+   :header-rows: 1
+
+   * - bits of ``pix_in_data``
+     - content
+   * - 9:0
+     - deblocked sample, column 2k
+   * - 19:10
+     - deblocked sample, column 2k+1
+   * - 29:20
+     - pre-deblocking sample, column 2k
+   * - 39:30
+     - pre-deblocking sample, column 2k+1
+
+.. list-table:: Sideband
+   :header-rows: 1
+
+   * - ``pix_in_side`` bit
+     - sample beat
+     - configuration beat
+   * - 0
+     - 0
+     - 1
+   * - 1
+     - first beat of the stripe (line 0, beat 0)
+     - first beat of a packet
+   * - 2
+     - last beat of the stripe (line H-1, beat 127)
+     - last beat of a packet
+
+An output beat carries two filtered columns of one line, the even column in
+``pix_out_data[9:0]`` and the odd one in ``pix_out_data[19:10]``. A stripe
+gives exactly ``H`` lines of 124 output beats (columns 4 and 5 first, 250 and
+251 last), in input order, with no marker.
+
+Configuration packets
+---------------------
+
+Packets travel in the input stream between sample beats and are applied in
+stream order. The first beat of every packet has its type in
+``pix_in_data[3:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - packet
+     - beats
+     - fields of the first beat (``pix_in_data``)
+   * - 1
+     - stripe header
+     - 1
+     - height ``H`` in lines [17:4] (a multiple of 8, 16 to 8192);
+       first output column of the stripe modulo 128, ``off`` [24:18]
+       (a multiple of 4)
+   * - 2
+     - CTU control
+     - 1
+     - for CTU column j = 0, 1, 2: enable [4+4j], set index [7+4j:5+4j]
+   * - 3
+     - coefficient word
+     - 5
+     - set [6:4], class [11:7]; beats 2 to 5 carry the 160-bit class filter,
+       40 bits each, low bits first
+
+A packet of any other type is read up to its last beat and ignored. Unused
+bits are ignored.
+
+**Stripe header.** It is stored when parsed and takes effect at the first
+beat of the next stripe. Until the first header after a reset, ``H`` is 8192
+and ``off`` is 0.
+
+**CTU columns.** An output column at stripe column ``x`` (4 to 251) lies in
+CTU column ``j = ((x - 4) + off) >> 7``, which is 0, 1 or 2. Block and CTU
+boundaries fall on beat pairs, so the two samples of a beat are always in the
+same block and the same CTU.
+
+**CTU control.** The block keeps two control slots, one for even and one for
+odd CTU rows (CTU row n holds lines 128n to 128n+127). A packet parsed while
+the last sample beat taken belongs to line ``r`` (``r`` = -1 before the first
+beat of a stripe) is written into the slot of CTU row ``floor(r/128) + 1``.
+Every output sample takes its enable and set from the slot of its own centre
+row's CTU row parity, as the slot stood when the sample's input beat (the beat
+of line c+5) was taken. The host therefore sends the packet for CTU row n after
+the last beat of line 128n-124 and before the first beat of line 128n; for row
+0 it is sent before the stripe's first beat. A packet sent earlier overwrites
+the slot that row n-2 is still reading. After reset both slots are disabled
+with set 0.
+
+**Coefficient word.** The 160-bit class filter holds coefficient ``c_i``
+(8-bit two's complement) at bits [8i+7:8i] for i = 0 to 13, and clip index
+``k_i`` (2 bits) at bits [113+2i:112+2i]; bits 159:140 are ignored. It is
+written to address ``set*32 + class`` when the packet's last beat is parsed.
+A sample reads the word of its block's class and its CTU's set when its block
+reaches the coefficient read, a fixed number of beats after the input beat of
+its line c+5. A write between stripes is used by the whole next stripe. A write
+in mid-stripe is seen by the samples that read after it, which may include
+samples of lines already inside the block, so the host writes in mid-stripe
+only to a set that no CTU in flight uses. The store is not cleared by reset.
+
+Filtering
+---------
+
+Rows and padding
+^^^^^^^^^^^^^^^^
+
+Rows outside the picture are padded by repetition: a row index ``y`` reads
+row ``clamp(y, 0, H-1)``.
+
+A virtual boundary lies above every line ``v = 128n + 124`` that is inside the
+picture (``v < H``). It is therefore skipped only in a last CTU row of at most
+124 lines, and a last CTU row of a full 128 lines keeps it. Across a virtual
+boundary the filter taps are padded symmetrically. For a centre row ``c`` let
+``m = v - 1 - c`` if ``v-3 <= c <= v-1``, ``m = c - v`` if ``v <= c <= v+2``,
+and ``m = 3`` otherwise. A tap at vertical offset ``dy`` then reads row
+``clamp(c + sign(dy)*min(|dy|, m), 0, H-1)``. This applies to the lanes' 7x7
+diamond and the fixed filter's 5x5 diamond alike. The rounding is the same at
+every row.
+
+Classifier
+^^^^^^^^^^
+
+Block ``a`` (0 to 61) of block row ``b`` (a multiple of 4) covers rows b to
+b+3 and stripe columns 4a+4 to 4a+7. With ``R(y, x)`` the deblocked sample at
+row ``clamp(y, 0, H-1)`` and stripe column ``x``, the Laplacians at a position
+are::
+
+    V(y, x) = |2 R(y, x) - R(y-1, x) - R(y+1, x)|
+    G(y, x) = |2 R(y, x) - R(y, x-1) - R(y, x+1)|
+
+The sum ``S`` adds ``V + G`` over the 36 positions with y from b-1 to b+4 and
+x from 4a+3 to 4a+8, so it reads rows b-2 to b+5 and columns 4a+2 to 4a+9. At
+a virtual boundary ``v`` the positions whose rows y-1 to y+1 cross it are left
+out, and the remaining four rows are scaled up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block row
+     - positions summed
+     - sum
+   * - b = v - 4 (rows v-4 to v-1)
+     - y = b-1 to b+2
+     - ``S = S4 + (S4 >> 1)``
+   * - b = v (rows v to v+3)
+     - y = b+1 to b+4
+     - ``S = S4 + (S4 >> 1)``
+   * - any other
+     - y = b-1 to b+4
+     - all 36 positions
+
+The activity is ``act = T[min(15, S >> 6)]`` with
+``T = {0, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4}``. The band is
+``band = (sum16 * 5) >> 14``, where ``sum16`` is the sum of the block's 16
+deblocked samples, and the class is ``5*band + act``.
+
+Fixed filter
+^^^^^^^^^^^^
+
+The fixed filter is a point-symmetric 5x5 diamond around the centre sample
+``cur`` at (c, x). Its six pair weights ``f0`` to ``f5`` apply to the sample
+pairs at offsets (dy, dx) and (-dy, -dx) of (-2, 0), (-1, -1), (-1, 0),
+(-1, +1), (0, -2) and (0, -1). The centre weight is ``fc = 128 - 2*(f0 + ... +
+f5)``, and::
+
+    fixed = clamp((sum_i f_i * (p_i+ + p_i-) + fc * cur + 64) >> 7, 0, 1023)
+
+The weights depend on the class through its activity and band. For activity
+``act`` the base row is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - act
+     - f0
+     - f1
+     - f2
+     - f3
+     - f4
+     - f5
+     - fc
+   * - 0
+     - 4
+     - 3
+     - 14
+     - 3
+     - 4
+     - 14
+     - 44
+   * - 1
+     - 3
+     - 2
+     - 12
+     - 2
+     - 3
+     - 12
+     - 60
+   * - 2
+     - 2
+     - 1
+     - 9
+     - 1
+     - 2
+     - 9
+     - 80
+   * - 3
+     - 1
+     - 0
+     - 6
+     - 0
+     - 1
+     - 6
+     - 100
+   * - 4
+     - 0
+     - -1
+     - 3
+     - -1
+     - 0
+     - 3
+     - 120
+
+The band then moves weight between the vertical and the horizontal neighbour:
+``f2 = base f2 + (band - 2)`` and ``f5 = base f5 - (band - 2)``, so ``fc`` is
+unchanged. The table of all 25 classes is generated from these rules by
+``model/alf_model.py`` and is constant logic in the RTL.
+
+Lanes
+^^^^^
+
+Each lane filters one sample ``cur`` at (c, x) with the 7x7 diamond. Its
+twelve pairs, with coefficient ``c_i`` and clip index ``k_i``, lie at offsets
+(dy, dx) and (-dy, -dx) of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - (dy, dx)
+     - (-3, 0)
+     - (-2, -1)
+     - (-2, 0)
+     - (-2, 1)
+     - (-1, -2)
+     - (-1, -1)
+     - (-1, 0)
+     - (-1, 1)
+     - (-1, 2)
+     - (0, -3)
+     - (0, -2)
+     - (0, -1)
+
+With ``clip(d, k) = min(max(d, -B[k]), B[k])`` and ``B = {1024, 181, 32, 6}``::
+
+    sum = sum_{i=0..11} c_i * (clip(p_i+ - cur, k_i) + clip(p_i- - cur, k_i))
+          + c_12 * clip(fixed - cur, k_12) + c_13 * clip(pre - cur, k_13)
+    out = clamp(cur + ((sum + 64) >> 7), 0, 1023)
+
+where ``fixed`` is the fixed filter's output at (c, x), ``pre`` is the
+pre-deblocking sample at (c, x), and the shift is arithmetic. ``sum`` fits in
+23 bits signed. A sample whose CTU is disabled leaves as ``cur``, at the same
+latency.
+
+Pipeline
+--------
+
+When input line r arrives, the centre row is c = r - 5. The lanes read rows
+r-8 to r-2, the fixed filter rows r-7 to r-3 and the classifier rows r-7 to r,
+which is why eight deblocked lines are stored. The classifier runs when c is a
+block's first row and keeps the class in a store of 62 five-bit registers for
+the block's other three rows. The class of block a depends on columns up to
+4a+9 of line r, so the fixed filter and the lanes trail the newest input
+column by a column delay.
+
+Every beat that enters the pipeline carries its tags: line, beat index, output
+valid, the CTU enable and set selected at entry, and the stripe's last-output
+flag. Rows with c < 0 and the apron beats (k = 0, 1, 126, 127) give no output.
+
+After the stripe's last beat the block drains five lines of padded rows, and
+then runs on until the beat tagged as the stripe's last output has left the
+pipeline. ``pix_in_ready`` stays low from the cycle after the last beat is
+accepted until the drain ends, so packets sent between stripes are parsed only
+after every sample of the stripe has read its coefficients.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - holds
+     - word
+   * - ``u_lb0``
+     - fakeram7_64x256
+     - deblocked lines r-1 to r-4
+     - word a: columns 4a to 4a+3, four lines, 10 bits each (160 of 256)
+   * - ``u_lb1``
+     - fakeram7_64x256
+     - deblocked lines r-5 to r-8
+     - as ``u_lb0``
+   * - ``u_pb``
+     - fakeram7_64x256
+     - pre-deblocking lines r-1 to r-5
+     - columns 4a to 4a+3, five lines (200 of 256)
+   * - ``u_coef_a``
+     - fakeram_256x128
+     - c0 to c13, k0 to k7
+     - bits 127:0 of the class filter
+   * - ``u_coef_b``
+     - fakeram7_256x32
+     - k8 to k13
+     - bits 139:128 of the class filter in bits 11:0
+
+Each line buffer word is read once per line on the first beat of its column
+pair and written back, with the new line shifted in, two beats later, so each
+macro sees at most one access per cycle. The coefficient store is read once
+per block (the two beats of a block share class and set). Every macro has a
+read register at its pin edge that loads in the cycle after each read,
+whatever ``pipe_en`` is, and the pipeline takes the word from it in a later
+step, before the next read to that macro can be issued. A hold therefore never
+loses a read, and a coefficient write in a held cycle cannot replace a pending
+read. Coefficient writes are issued only in cycles in which the pipeline holds
+for the packet. Every chip enable is low while ``scan_en`` is high and while
+the internal reset is active. Reset clears no macro.
+
+Clock, reset and flow control
+-----------------------------
+
+``core_clk`` is the only clock: 1.125 GHz in the functional mode ``func`` and
+200 MHz in scan shift ``shift``, with ``scan_en`` high.
+
+``core_rst_n`` is active low and may be asserted and released asynchronously.
+It is synchronized in two flip-flops; the internal reset is active from the
+second rising edge after ``core_rst_n`` falls to the second rising edge after
+it rises. The minimum assertion is 8 cycles. Beats accepted in the two cycles
+before the internal reset takes effect are lost with the rest of the data in
+flight. While the internal reset is active:
+
+- ``pix_in_ready`` and ``pix_out_valid`` are low in every cycle, and every
+  macro chip enable is low;
+- ``pipe_en`` is forced high, so every clock-gated register sees the reset;
+- the parser, the counters, the skid buffers and both CTU slots are cleared.
+
+Datapath registers have no reset. The reference stages are not reset: they
+carry the fabric's beats through a reset of this block. After reset the input
+discards beats until it sees a beat with ``pix_in_side[1]`` set (a stripe's
+first beat or a packet's first beat), because the beats of a stripe or packet
+cut by the reset cannot be placed. The host then resends the stripe header and
+the CTU control, and the write-back restarts its count at a stripe start.
+
+The pipeline moves one beat when ``pipe_en`` is high. ``pipe_en`` is a single
+register whose next value is high when the internal reset is active, or when
+``pix_out_ready`` is high, the output skid buffer will hold at most one beat,
+and a sample beat (or a drain beat) will be at the head of the input. A
+configuration beat at the head is taken by the parser in a cycle in which the
+pipeline holds, so each configuration beat costs one cycle. ``pix_in_ready`` is
+a register: it is low in the cycle after any cycle in which ``pix_out_ready``
+is low, so it falls within one cycle of ``pix_out_ready``, inside the required
+three. The input skid buffer holds four beats and the output skid buffer two.
+
+Reference stages
+----------------
+
+``ref_out_valid`` and ``ref_out_data`` are ``ref_in_valid`` and
+``ref_in_data`` delayed by exactly two cycles. A data stage loads only with a
+valid beat, so ``ref_out_data`` keeps the last valid beat's data while
+``ref_out_valid`` is low. The stages are never reset and clear themselves two
+cycles after ``ref_in_valid`` goes low.
+
+Scan
+----
+
+The scan ports are in the RTL with ``scan_out`` tied low. The 16 chains are
+stitched after placement, each from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge, using SDFH flip-flops, whose output is
+inverted. Every clock gate's test enable is ``scan_en``.
