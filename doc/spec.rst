@@ -10,10 +10,9 @@ block is hardened flat in ASAP7 at 1.125 GHz with five SRAM macros and about
 50,000 standard cells. The memory fabric's 512-bit reference-fetch bus passes
 through it in two register stages that take no part in filtering.
 
-This document is the specification that the RTL, the reference model
-(``model/alf_model.py``) and the testbench are written from. Port timing and
-the rules for the host are repeated in more detail in the interface notes
-(``doc/interface.rst``).
+The RTL, the reference model and the testbench are written from this
+specification. Port timing and the host's rules, with examples, are in the
+Likasi-ALF interface notes.
 
 Stream and data format
 ----------------------
@@ -91,8 +90,11 @@ stream order. The first beat of every packet has its type in
      - set [6:4], class [11:7]; beats 2 to 5 carry the 160-bit class filter,
        40 bits each, low bits first
 
-A packet of any other type is read up to its last beat and ignored. Unused
-bits are ignored.
+A one-beat packet has both flags set. A packet of any other type is read up
+to its last beat and ignored, and unused bits are ignored. A coefficient word
+is written when the fifth beat of its packet is parsed, so a shorter packet
+writes nothing and beats after the fifth are ignored up to the last flag.
+Sample beats never come inside a packet.
 
 **Stripe header.** It is stored when parsed and takes effect at the first
 beat of the next stripe. Until the first header after a reset, ``H`` is 8192
@@ -109,10 +111,13 @@ the last sample beat taken belongs to line ``r`` (``r`` = -1 before the first
 beat of a stripe) is written into the slot of CTU row ``floor(r/128) + 1``.
 Every output sample takes its enable and set from the slot of its own centre
 row's CTU row parity, as the slot stood when the sample's input beat (the beat
-of line c+5) was taken. The host therefore sends the packet for CTU row n after
+of line c+5) was taken. For the last five rows that beat is a drain beat, and
+the slots stand as at the stripe's last beat. The host therefore sends the packet for CTU row n after
 the last beat of line 128n-124 and before the first beat of line 128n; for row
 0 it is sent before the stripe's first beat. A packet sent earlier overwrites
-the slot that row n-2 is still reading. After reset both slots are disabled
+the slot that row n-2 is still reading, one parsed before line 128n-128
+replaces the control of row n-1, and one parsed after the first beat of line
+128n goes to row n+1. After reset both slots are disabled
 with set 0.
 
 **Coefficient word.** The 160-bit class filter holds coefficient ``c_i``
@@ -159,7 +164,7 @@ are::
 The sum ``S`` adds ``V + G`` over the 36 positions with y from b-1 to b+4 and
 x from 4a+3 to 4a+8, so it reads rows b-2 to b+5 and columns 4a+2 to 4a+9. At
 a virtual boundary ``v`` the positions whose rows y-1 to y+1 cross it are left
-out, and the remaining four rows are scaled up:
+out, and the sum ``S4`` over the 24 remaining positions is scaled up:
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +181,10 @@ out, and the remaining four rows are scaled up:
    * - any other
      - y = b-1 to b+4
      - all 36 positions
+
+The plan pads the classifier window at the boundary. Leaving the crossing
+positions out and scaling the rest keeps the activity of a boundary block on
+the same scale as its neighbours', as the codec's classifier does.
 
 The activity is ``act = T[min(15, S >> 6)]`` with
 ``T = {0, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4}``. The band is
@@ -353,13 +362,15 @@ Memories
      - k8 to k13
      - bits 139:128 of the class filter in bits 11:0
 
-Each line buffer word is read once per line on the first beat of its column
-pair and written back, with the new line shifted in, two beats later, so each
-macro sees at most one access per cycle. The coefficient store is read once
-per block (the two beats of a block share class and set). Every macro has a
-read register at its pin edge that loads in the cycle after each read,
-whatever ``pipe_en`` is, and the pipeline takes the word from it in a later
-step, before the next read to that macro can be issued. A hold therefore never
+Word a of a line buffer is read on beat 2a, the first of the two beats that
+carry its four columns, and written back with the new line shifted in on a
+later odd beat, so each macro sees at most one access per cycle. The
+coefficient store is read once per block, since the two beats of a block share
+class and set (the plan reads it on every beat). Every macro has a read
+register at its pin edge that loads in the cycle after each read, whatever
+``pipe_en`` is. The pipeline takes the word from it at the step at which the
+next read to that macro can first be issued, which is safe because the read
+register changes only in the cycle after that read. A hold therefore never
 loses a read, and a coefficient write in a held cycle cannot replace a pending
 read. Coefficient writes are issued only in cycles in which the pipeline holds
 for the packet. Every chip enable is low while ``scan_en`` is high and while
@@ -374,7 +385,9 @@ Clock, reset and flow control
 ``core_rst_n`` is active low and may be asserted and released asynchronously.
 It is synchronized in two flip-flops; the internal reset is active from the
 second rising edge after ``core_rst_n`` falls to the second rising edge after
-it rises. The minimum assertion is 8 cycles. Beats accepted in the two cycles
+it rises. The minimum assertion is 8 cycles: two for the synchronizer, one for
+``pipe_en`` to rise, and the rest so that every clock-gated register sees at
+least four reset edges. Beats accepted in the two cycles
 before the internal reset takes effect are lost with the rest of the data in
 flight. While the internal reset is active:
 
@@ -404,10 +417,11 @@ Reference stages
 ----------------
 
 ``ref_out_valid`` and ``ref_out_data`` are ``ref_in_valid`` and
-``ref_in_data`` delayed by exactly two cycles. A data stage loads only with a
-valid beat, so ``ref_out_data`` keeps the last valid beat's data while
-``ref_out_valid`` is low. The stages are never reset and clear themselves two
-cycles after ``ref_in_valid`` goes low.
+``ref_in_data`` delayed by two cycles. A data stage loads only with a valid
+beat, so ``ref_out_data`` keeps the last valid beat's data while
+``ref_out_valid`` is low. The stages are never reset. ``ref_out_valid`` is low
+two cycles after ``ref_in_valid`` is low, which is also how the stages leave
+the unknown state after power-up. The data stages are not cleared.
 
 Scan
 ----

@@ -1,0 +1,197 @@
+Likasi-ALF design review
+========================
+
+The plan was reviewed before any design work by three readers who had no part
+in it and were given only the requirements and the plan. Each hunted one kind
+of failure: ordinary operation, limits, errors and mode changes, and budgets.
+They worked concrete cases through the plan step by step, recomputed its
+budgets and reported only the faults they could show with a failing case
+(rows R1 to R13). The plan was fixed, and the Likasi-ALF specification
+carries the fixes. A second review then read the fixed plan against the
+requirements for cases the first had missed (rows S1 to S5), and nothing was
+run in it. The last column names
+the testbench runs, sign-off checks and run records that cover each case, and
+those marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - The pipeline holds in the cycle after a macro read. The coefficient
+       macro models drive their output unknown while the chip enable is low,
+       and a coefficient write in the held cycle returns the word at the write
+       address in place of the pending read. A one-beat CTU control packet
+       before line 128 is enough to cause this in ordinary streaming.
+     - serious
+     - Every macro has a read register at its pin edge that loads in the
+       cycle after each read, whatever ``pipe_en`` does, and the pipeline
+       takes the word from there.
+     - ``stall`` and ``midwrite`` runs, the testbench on the netlists with the
+       kit's macro behaviour (all planned)
+   * - R2
+     - The five-line drain leaves about 12 output beats of the last row
+       (columns near 228 to 251) in the column delay and lane stages. A
+       single-stripe run never sees them, the last stripe of a picture waits
+       for the next picture, and a coefficient packet sent between stripes is
+       read by them.
+     - serious
+     - The drain runs until the beat tagged as the stripe's last output has
+       left the pipeline, with ``pix_in_ready`` low throughout, so packets
+       sent between stripes are parsed after it.
+     - ``workload`` and ``stall`` end only on all 152 × 124 output beats,
+       ``short2`` changes a word between two stripes (all planned)
+   * - R3
+     - A picture whose last CTU row has a full 128 lines (``H`` = 256, 1024,
+       4096) gets no virtual boundary in that row, but VVC skips it only in a
+       last CTU row of at most 124 lines.
+     - serious
+     - The boundary is skipped only in a last CTU row of at most 124 lines,
+       which is at most 120 since heights are multiples of 8.
+     - ``h128`` (boundary kept in a full last row), ``ctuwin`` (boundary at
+       252 kept, none in the 8-line last row), ``workload`` (24-line last
+       row) (all planned)
+   * - R4
+     - The class cannot be kept in LB1's spare bits. Word a would need it when
+       it is written on beat 2a+3, one beat after block a's last classifier
+       column arrives on beat 2a+2, which limits the classifier to two cycles
+       of latency. Rows c+1 to c+3 of the block would read a stale class.
+     - serious
+     - A class store of 62 five-bit registers is written on the block's first
+       row and read for its other three.
+     - Model comparison on every row of ``workload``, a mutant on the class
+       store in the sign-off mutant check (planned)
+   * - R5
+     - While ``pix_out_ready`` holds ``pipe_en`` low, the synchronous reset
+       cannot reach the control flops behind the ``pipe_en`` clock gates.
+       After a reset in mid-traffic, stale tags and CTU enables come out.
+     - serious
+     - ``pipe_en`` is forced high while the internal reset is active, and the
+       minimum assertion is 8 cycles.
+     - ``reset`` run asserted mid-stripe with ``pix_out_ready`` low, at
+       8 cycles, from a random start state (planned)
+   * - R6
+     - ``pix_in_ready`` and ``pix_out_valid`` are registers with a synchronous
+       reset, so in the first cycle of the internal reset they still show
+       their old values and a beat can transfer during reset.
+     - serious
+     - Both are low in every cycle of the internal reset. The synchronizer's
+       two-cycle latency is specified, and beats accepted before the reset
+       takes effect are lost with the data in flight.
+     - ``reset`` run with the assertion in each cycle of a handshake and a
+       transfer in the first cycle after reset (planned)
+   * - R7
+     - Choosing ``LANES`` by the cell count nearest 50,000 can pick 1 (for
+       example 58,000 cells with 2 lanes and about 49,500 with 1), which gives
+       1000 samples per kilocycle against the locked minimum of 1980.
+     - serious
+     - The locked goal assumes 2 lanes. If the first synthesis picks 1, the
+       goal is changed to 990 before RTL freeze, and the miss stays pending
+       until then.
+     - First synthesis at both values, recorded in runs/, and the
+       ``workload`` throughput figure (planned)
+   * - R8
+     - A CTU set and enable switched at the input when line 128k+5 starts
+       would reach the last beats of row 128k-1 that are still at the
+       coefficient read and the bypass stages.
+     - minor
+     - The CTU enable and set are tagged on each beat at entry and travel
+       down the pipeline with it.
+     - ``workload`` (row 1 control differs from row 0 in every CTU column),
+       ``ctuwin`` (planned)
+   * - R9
+     - A reset of this block alone drops the fabric's reference beats, and the
+       bus has valid but no ready.
+     - minor
+     - The reference stages have no reset and carry the fabric's beats
+       through. They settle two cycles after ``ref_in_valid`` is low.
+     - ``reset`` run with reference traffic, the four-state simulation after
+       reset (planned)
+   * - R10
+     - Budget details. The SDC period must be 888.9 ps, since 889 ps misses
+       1.125 GHz. Hold into the macros needs about 63 ps, of which the early
+       macro clock gives about 24 ps at FF. ``pipe_en`` has 650 to 700 ps,
+       not 740, because gates and macros are clocked early. An ICGx1 driving
+       64 flops breaks the 60 ps clock-slew limit.
+     - minor
+     - Corrected in the plan's budgets and carried into the constraints.
+     - Sign-off setup, hold and clock checks in both modes (planned)
+   * - R11
+     - The locked ``cells = 100000`` allows up to 150,000 logic cells.
+     - note
+     - Kept. The base is twice the plan because synthesis settings move the
+       count by half. The project's own count tracks the 50,000 plan and
+       sets ``LANES``.
+     - Cell count of every synthesis in runs/ (planned)
+   * - R12
+     - The macro power in the limits is added to the fakeram Liberty's own
+       clock energy, so the IR-drop check counts about twice the stated macro
+       power.
+     - note
+     - Kept, because the error is on the safe side. The documents say so.
+     - Sign-off power and IR-drop checks (planned)
+   * - R13
+     - VVC rounds with a shift of 10 next to the virtual boundary, and the
+       requirements give +64 and a shift of 7.
+     - note
+     - Kept as required at every row, and the specification says so.
+     - Model comparison at rows 123 and 124 in ``workload`` and ``h128``
+       (planned)
+   * - S1
+     - The macro read register loads after every read regardless of the
+       pipeline. If the pipeline took the word at the wrong step, a second
+       read could replace it first and the word would be lost.
+     - serious
+     - Fixed in the plan as built. The line buffers read a word once per two
+       beats, and the pipeline takes it into a ``pipe_en`` register at the
+       step that moves the beat out of the second stage after the read, the
+       same step at which the next read can be issued. The coefficient store
+       is read once per block for the same reason, since both beats of a
+       block share class and set.
+     - ``stall`` run with random and periodic holds, and a directed hold
+       pattern (planned)
+   * - S2
+     - A CTU control packet sent early is applied to the wrong row.
+     - minor
+     - The legal window and the slot rule are stated in the specification
+       and the Likasi-ALF interface notes.
+     - ``ctuwin`` sends packets at both ends of the window (planned)
+   * - S3
+     - A write-back that raises ``pix_out_ready`` only after
+       ``pix_out_valid`` deadlocks the block at reset and at every stripe
+       start, because no output is pending then and ``pix_in_ready`` follows
+       ``pix_out_ready`` low.
+     - serious
+     - No design fix, because the requirements bound ``pix_in_ready`` to
+       three cycles after ``pix_out_ready`` falls. It is stated as an
+       integration requirement in the interface notes.
+     - No run, since the fault lies in the write-back
+   * - S4
+     - The behaviour after a reset in mid-stripe was undefined.
+     - serious
+     - After reset the input discards beats until one has a first-of-stripe
+       or first-of-packet flag.
+     - ``reset`` run, whose input after the reset begins with cut beats
+       (planned)
+   * - S5
+     - Classifier padding at the virtual boundary had conflicting readings.
+     - minor
+     - Settled in the specification. Positions whose Laplacian support
+       crosses the boundary are left out, and the sum of the four remaining
+       rows is scaled by 3/2, for the blocks at lines 120 and 124 of each CTU
+       row.
+     - Model self-checks, and the runs that cross line 124: ``workload``,
+       ``stall``, ``h128`` and ``ctuwin`` (planned)
+
+The readers also worked through these parts of the plan and found no fault:
+the line-buffer rows and schedule, the window rows of each unit, the apron,
+the macro word widths and coefficient addresses, the 23-bit signed filter
+sum, the band and class ranges, the alignment of blocks and CTU columns with
+beat pairs, the skid-buffer depths, the macro areas and the 209 × 139 um core
+at 52% utilization, pin and track counts on every edge, the port-path and L2
+budgets, and the throughput of about 1999.9 samples per kilocycle.
