@@ -107,8 +107,8 @@ same block and the same CTU.
 
 **CTU control.** The block keeps two control slots, one for even and one for
 odd CTU rows (CTU row n holds lines 128n to 128n+127). A packet parsed while
-the last sample beat taken belongs to line ``r`` (``r`` = -1 before the first
-beat of a stripe) is written into the slot of CTU row ``floor(r/128) + 1``.
+the last sample beat taken belongs to line ``r`` (``r`` = -1 from a stripe's last
+beat, or a reset, until the next stripe's first beat) is written into the slot of CTU row ``floor(r/128) + 1``.
 Every output sample takes its enable and set from the slot of its own centre
 row's CTU row parity, as the slot stood when the sample's input beat (the beat
 of line c+5) was taken. For the last five rows that beat is a drain beat, and

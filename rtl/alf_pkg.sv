@@ -7,7 +7,7 @@ package alf_pkg;
   localparam int LANE_LAT = 4;
 
   // Pre-decoded coefficient word held in the coefficient register
-  localparam int COEF_W = 322;
+  localparam int COEF_W = 221;
 
   // Stream geometry
   localparam int BEATS_PER_LINE = 128;
