@@ -310,6 +310,15 @@ pre-deblocking sample at (c, x), and the shift is arithmetic. ``sum`` fits in
 23 bits signed. A sample whose CTU is disabled leaves as ``cur``, at the same
 latency.
 
+The lane's first stage registers each of its 26 differences with three flags
+that say whether it exceeds 181, 32 and 6. The coefficient register holds, for
+each tap, a one-hot select of the bound (none for index 0, which never clips a
+10-bit difference) and the coefficient Booth-recoded into four radix-4 digits,
+together with the rounding constant and the Booth digits' negation
+corrections. Stage L2 is the only stage that reads the coefficient register.
+It selects each clipped value or constant limit, forms the pair sums and the
+partial products, and compresses them to carry-save form.
+
 Pipeline
 --------
 
