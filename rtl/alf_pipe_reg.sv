@@ -16,7 +16,8 @@ module alf_pipe_reg #(
     localparam int LO = g * GROUP;
     localparam int HI = (LO + GROUP < WIDTH) ? LO + GROUP - 1 : WIDTH - 1;
 
-    logic gclk;
+    logic           gclk;
+    logic [HI:LO]   group_q;
 
     alf_clock_gate u_cg (
       .clk(clk),
@@ -26,8 +27,10 @@ module alf_pipe_reg #(
     );
 
     always_ff @(posedge gclk) begin
-      q[HI:LO] <= d[HI:LO];
+      group_q <= d[HI:LO];
     end
+
+    assign q[HI:LO] = group_q;
   end
 
 endmodule

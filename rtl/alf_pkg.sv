@@ -6,6 +6,11 @@ package alf_pkg;
   localparam int COEF_LAT = 4;
   localparam int LANE_LAT = 4;
 
+  // Positions of the coefficient read, the fixed filters and the lanes' input
+  localparam int S0_POS = 12;
+  localparam int PR_POS = S0_POS + 1 - COEF_LAT;
+  localparam int PF_POS = S0_POS - FIX_LAT;
+
   // Pre-decoded coefficient word held in the coefficient register
   localparam int COEF_W = 221;
 

@@ -39,9 +39,6 @@ module alf_window
   output logic                   s0_last
 );
 
-  localparam int PR_POS = 9;
-  localparam int PF_POS = 10;
-  localparam int S0_POS = 12;
   localparam int SELECT_POS = LB_LAT + 1;
 
   // Beat tags, P1 to PR-1
