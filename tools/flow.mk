@@ -1,0 +1,27 @@
+# Tool command lines of the flow, for the top-level Makefile
+
+# Synthesis: gatesyn, with the signoff folder readable by the SDC
+run_synthesis = SYNTH_OUT=$(BUILD) SDC=$(FUNC_SDC) SDC_DIR=/opt/signoff \
+  gatesyn tools/synth.tcl
+
+# Floorplan, placement and the later layout stages: laypnr, one script a stage with its log beside
+# the stage's database
+run_layout = laypnr -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1).log -exit flow/$(1).tcl
+
+# Pictures and the floorplan check: OpenROAD, which laypnr's .odb doesn't suit, so both read DEF
+run_picture = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+run_check = openroad -no_init -no_splash -exit
+
+# Lint: gatesyn's chip rules, then Verilator as the signoff bench builds it
+# MULTIDRIVEN is off because each clock-gated group of a pipeline register writes its own
+# slice of one vector from its own gated clock.
+lint_models = tb/cells/ICGx2_ASAP7_75t_L.sv $(wildcard tb/macros/*.sv)
+run_lint = gatesyn lint --rules chip --top $(TOP) $(RTL_FILES) $(lint_models) && \
+  verilator --lint-only -Wall -Wno-MULTIDRIVEN --top-module $(TOP) $(lint_models) $(RTL_FILES)
+
+# Testbench: Poppy, with the bench's files from design.json
+run_sim = poppy sim --top $(BENCH_TOP) --seed $(SEED) $(lint_models) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED)
+
+# Sign-off
+run_signoff = signoff run signoff/alf.toml
+run_early = signoff run signoff/alf.toml --early
