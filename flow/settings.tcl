@@ -1,0 +1,24 @@
+# Layout settings, by stage
+
+# Floorplan
+set site_name asap7sc7p5t
+set core_utilization 0.52
+set core_aspect 1.5
+set die_margin 2.16
+set macro_halo 2.16
+# CB stands this far west of CA, leaving room for both macros' read registers and their pin wires
+set coef_channel 12.96
+set tap_distance 25
+
+# Pins
+set reference_layers {M5 M7}
+set reference_tracks {2 3}
+set side_layers_horizontal {M4 M6}
+set side_layers_vertical {M5 M7}
+set side_pin_tracks 2
+
+# Placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*}
