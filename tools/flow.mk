@@ -25,3 +25,6 @@ run_sim = poppy sim --top $(BENCH_TOP) --seed $(SEED) $(lint_models) $(RTL_FILES
 # Sign-off
 run_signoff = signoff run signoff/alf.toml
 run_early = signoff run signoff/alf.toml --early
+
+# Equivalence of a netlist against the RTL: eqcheck, from tools/equiv.sh
+run_equiv = tools/equiv.sh
