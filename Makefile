@@ -32,7 +32,7 @@ export TOP BUILD THREADS LANES PLATFORM_DIR MACROS RTL_FILES
 stamp := scripts/stamp.sh
 kit_scripts := flow/kit.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan place cts route final picture check signoff early lint sim model clean FORCE
+.PHONY: ci model-test function layout-early equiv equiv-synth all synth floorplan place cts route final picture check signoff early lint sim model clean FORCE
 
 all: place
 
@@ -104,7 +104,28 @@ signoff: final
 	$(run_signoff)
 
 early: $(BUILD)/place.odb
-	$(run_early) $(BUILD)/place.def
+	$(run_early) $(BUILD)/place.def --out build/signoff/early
+
+# Continuous integration: the checks of every landing
+ci:
+	scripts/ci.sh
+
+model-test:
+	python3 model/test_model.py
+
+function:
+	$(run_signoff) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+layout-early: $(BUILD)/place.odb
+	$(run_signoff) -D stage=place --only placement,macros,grid --out build/signoff/layout_early -j $(THREADS)
+
+# Equivalence of the placed netlist, and of the synthesized one, against the RTL
+equiv: $(BUILD)/place.odb
+	NETLIST_DEF=$(BUILD)/place.def NETLIST_OUT=$(BUILD)/place.v $(call run_layout,netlist)
+	$(run_equiv) $(BUILD)/place.v $(BUILD)/equiv_place
+
+equiv-synth: $(BUILD)/synth.v
+	$(run_equiv) $(BUILD)/synth.v $(BUILD)/equiv_synth
 
 # RTL and model
 lint:

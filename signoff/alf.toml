@@ -1,9 +1,13 @@
 include = "signoff/alf.limits.toml"
 design = "design.json"
 
+# The layout judged; CI judges the placed stage with -D stage=place
+[vars]
+stage = "final"
+
 [files]
 synth = "build/alf/synth.v"
-def = "build/alf/final.def"
+def = "build/alf/$stage.def"
 gds = "build/alf/final.gds"
 
 [[mode]]
