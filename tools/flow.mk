@@ -28,3 +28,6 @@ run_early = signoff run signoff/alf.toml --early
 
 # Equivalence of a netlist against the RTL: eqcheck, from tools/equiv.sh
 run_equiv = tools/equiv.sh
+
+# Four-state simulations of the project's own checks: Poppy, given the file list last
+fourstate_sim = poppy sim -nospecify -f
