@@ -52,7 +52,9 @@
       "+test=h128",
       "+test=ctuwin +seed=1",
       "+test=short2 +seed=1",
-      "+test=midwrite +seed=1"
+      "+test=midwrite +seed=1",
+      "+test=packets +seed=1",
+      "+test=holds"
     ],
     "timescale": "1ns/1ps"
   },

@@ -302,8 +302,13 @@ each in ``pix_in_data[39:0]``, low bits first (beat 2 holds bits 39:0).
 The host must send each packet with the number of beats and the flags given
 above, keep
 every stripe to ``H`` × 128 sample beats with its first and last flags, and
-keep ``H`` and ``off`` in range. The outcome of anything else is not
-specified, apart from the discard after reset.
+keep ``H`` and ``off`` in range. The block still handles these departures
+as the specification states: a coefficient word is written when the fifth
+beat of its packet is parsed, so a shorter packet writes nothing and beats
+after the fifth are ignored up to the last flag; a first flag while a packet
+is open starts a new packet; a configuration beat without a first flag outside
+a packet is dropped; and a sample beat without the first-of-stripe flag
+outside a stripe is dropped. The outcome of anything else is not specified.
 
 State
 ^^^^^
@@ -476,7 +481,7 @@ The host then resends the stripe header, the CTU control for row 0 and the
 stripe from line 0. The write-back drops its partial stripe and restarts
 its count at the resent stripe. Coefficient words written before the reset
 stay in the store, but a coefficient packet cut by the reset, or one whose
-last beat was still in the four-beat input buffer, may not have been written
+fifth beat was still in the four-beat input buffer, may not have been written
 and is resent. For example, if the host still sends a few beats of the cut
 stripe and the tail of a coefficient packet after the reset, all of them are
 discarded, and the block starts again at the next stripe header.

@@ -94,7 +94,10 @@ A one-beat packet has both flags set. A packet of any other type is read up
 to its last beat and ignored, and unused bits are ignored. A coefficient word
 is written when the fifth beat of its packet is parsed, so a shorter packet
 writes nothing and beats after the fifth are ignored up to the last flag.
-Sample beats never come inside a packet.
+A first flag while a packet is open starts a new packet. Outside a packet,
+a configuration beat without a first flag is dropped, and outside a stripe, a
+sample beat without the first-of-stripe flag is dropped. Sample beats never
+come inside a packet.
 
 **Stripe header.** It is stored when parsed and takes effect at the first
 beat of the next stripe. Until the first header after a reset, ``H`` is 8192
@@ -123,7 +126,7 @@ with set 0.
 **Coefficient word.** The 160-bit class filter holds coefficient ``c_i``
 (8-bit two's complement) at bits [8i+7:8i] for i = 0 to 13, and clip index
 ``k_i`` (2 bits) at bits [113+2i:112+2i]; bits 159:140 are ignored. It is
-written to address ``set*32 + class`` when the packet's last beat is parsed.
+written to address ``set*32 + class`` when the packet's fifth beat is parsed.
 A sample reads the word of its block's class and its CTU's set when its block
 reaches the coefficient read, a fixed number of beats after the input beat of
 its line c+5. A write between stripes is used by the whole next stripe. A write
