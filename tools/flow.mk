@@ -8,8 +8,11 @@ run_synthesis = SYNTH_OUT=$(BUILD) SDC=$(FUNC_SDC) SDC_DIR=/opt/signoff \
 # the stage's database
 run_layout = laypnr -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1).log -exit flow/$(1).tcl
 
-# Pictures and the floorplan check: OpenROAD, which laypnr's .odb doesn't suit, so both read DEF
-run_picture = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+# GDS merge and the layout picture: KLayout
+run_gds = python3 flow/gds.py
+run_picture = klayout -zz -r flow/picture.py
+
+# Floorplan check: OpenROAD, which laypnr's .odb doesn't suit, so it reads DEF
 run_check = openroad -no_init -no_splash -exit
 
 # Lint: gatesyn's chip rules, then Verilator as the signoff bench builds it
@@ -25,6 +28,7 @@ run_sim = poppy sim --top $(BENCH_TOP) --seed $(SEED) $(lint_models) $(RTL_FILES
 # Sign-off
 run_signoff = signoff run signoff/alf.toml
 run_early = signoff run signoff/alf.toml --early
+run_signoff_timing = signoff run signoff/alf.toml --only slack,electrical,clocks --out build/signoff/timing
 
 # Equivalence of a netlist against the RTL: eqcheck, from tools/equiv.sh
 run_equiv = tools/equiv.sh
