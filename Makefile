@@ -31,8 +31,9 @@ export TOP BUILD THREADS LANES PLATFORM_DIR MACROS RTL_FILES
 
 stamp := scripts/stamp.sh
 kit_scripts := flow/kit.tcl flow/settings.tcl
+timing_scripts := flow/constraints.tcl flow/report.tcl $(FUNC_SDC)
 
-.PHONY: ci model-test function layout-early equiv equiv-synth all synth floorplan place cts route final picture check signoff early lint sim model clean FORCE
+.PHONY: check-unknown check-scan ci model-test function layout-early equiv equiv-synth all synth floorplan place repair cts groute route final picture check signoff signoff-timing early lint sim model clean FORCE
 
 all: place
 
@@ -58,41 +59,63 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
 place: $(BUILD)/place.odb
 
 $(BUILD)/place.sha: $(BUILD)/floorplan.odb FORCE
-	@$(stamp) $@ $(BUILD)/floorplan.odb $(kit_scripts) flow/place.tcl $(FUNC_SDC)
+	@$(stamp) $@ $(BUILD)/floorplan.odb $(kit_scripts) $(timing_scripts) flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
 
 $(BUILD)/place.odb: $(BUILD)/place.sha
 	SDC=$(FUNC_SDC) $(call run_layout,place)
 
+# Electrical and setup repair of the placement
+repair: $(BUILD)/repair.odb
+
+$(BUILD)/repair.sha: $(BUILD)/place.odb FORCE
+	@$(stamp) $@ $(BUILD)/place.odb $(kit_scripts) $(timing_scripts) flow/repair.tcl
+
+$(BUILD)/repair.odb: $(BUILD)/repair.sha
+	SDC=$(FUNC_SDC) $(call run_layout,repair)
+
 # Clock tree
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.sha: $(BUILD)/place.odb FORCE
-	@$(stamp) $@ $(BUILD)/place.odb $(kit_scripts) flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(BUILD)/cts.sha: $(BUILD)/repair.odb FORCE
+	@$(stamp) $@ $(BUILD)/repair.odb $(kit_scripts) $(timing_scripts) flow/settings_cts.tcl flow/cts.tcl flow/macro_clocks.tcl
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sha
 	SDC=$(FUNC_SDC) $(call run_layout,cts)
 
-# Routing
+# Global route and its repair
+groute: $(BUILD)/groute.odb
+
+$(BUILD)/groute.sha: $(BUILD)/cts.odb FORCE
+	@$(stamp) $@ $(BUILD)/cts.odb $(kit_scripts) $(timing_scripts) flow/settings_route.tcl flow/groute.tcl
+
+$(BUILD)/groute.odb: $(BUILD)/groute.sha
+	SDC=$(FUNC_SDC) $(call run_layout,groute)
+
+# Detailed route
 route: $(BUILD)/route.odb
 
-$(BUILD)/route.sha: $(BUILD)/cts.odb FORCE
-	@$(stamp) $@ $(BUILD)/cts.odb $(kit_scripts) flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(BUILD)/route.sha: $(BUILD)/groute.odb FORCE
+	@$(stamp) $@ $(BUILD)/groute.odb $(kit_scripts) $(timing_scripts) flow/settings_route.tcl flow/route.tcl
 
 $(BUILD)/route.odb: $(BUILD)/route.sha
 	SDC=$(FUNC_SDC) $(call run_layout,route)
 
-# Final database, GDS and hand-off views
-final: $(BUILD)/final.odb
+# Final database with fill, netlist, GDS and picture
+final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/layout.png
 
 $(BUILD)/final.sha: $(BUILD)/route.odb FORCE
-	@$(stamp) $@ $(BUILD)/route.odb $(kit_scripts) flow/final.tcl
+	@$(stamp) $@ $(BUILD)/route.odb $(kit_scripts) $(timing_scripts) flow/settings_route.tcl flow/final.tcl flow/scan_trace.tcl $(BUILD)/scan_chains.txt
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
-	$(call run_layout,final)
+	SDC=$(FUNC_SDC) $(call run_layout,final)
 
-# Picture of the newest layout
-picture: $(BUILD)/place.odb
-	PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/layout.png PICTURE_WIDTH=800 $(run_picture) flow/picture.tcl
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(run_gds) $(BUILD)/final.def $@
+
+$(BUILD)/layout.png: $(BUILD)/final.gds flow/picture.py
+	$(run_picture) -rd gds_file=$(BUILD)/final.gds -rd png_file=$@ -rd png_width=800 -rd lef_dir=$(PLATFORM_DIR)/lef
+
+picture: $(BUILD)/layout.png
 
 # Floorplan and scan targets
 check: $(BUILD)/place.odb
@@ -102,6 +125,10 @@ check: $(BUILD)/place.odb
 # Sign-off
 signoff: final
 	$(run_signoff)
+
+# Timing, electrical and clock checks alone, on the final layout
+signoff-timing: $(BUILD)/final.odb
+	$(run_signoff_timing)
 
 early: $(BUILD)/place.odb
 	$(run_early) $(BUILD)/place.def --out build/signoff/early
@@ -126,6 +153,17 @@ equiv: $(BUILD)/place.odb
 
 equiv-synth: $(BUILD)/synth.v
 	$(run_equiv) $(BUILD)/synth.v $(BUILD)/equiv_synth
+
+# Own checks: no unknown control output after reset (RTL and synthesized netlist), scan shift
+check-unknown: $(BUILD)/synth.v
+	FOURSTATE_SIM="$(fourstate_sim)" python3 scripts/check_unknown.py
+	FOURSTATE_SIM="$(fourstate_sim)" python3 scripts/check_unknown.py --netlist $(BUILD)/synth.v
+
+$(BUILD)/final.v: $(BUILD)/final.odb
+	NETLIST_DEF=$(BUILD)/final.def NETLIST_OUT=$(BUILD)/final.v $(call run_layout,netlist)
+
+check-scan: $(BUILD)/final.v
+	FOURSTATE_SIM="$(fourstate_sim)" python3 scripts/check_scan.py --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt
 
 # RTL and model
 lint:

@@ -1,4 +1,4 @@
-# ASAP7 views at the slow corner, for every layout step
+# ASAP7 views for every layout step: the slow corner for setup, the fast one for hold
 
 set platform $::env(PLATFORM_DIR)
 
@@ -10,14 +10,20 @@ foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Cell libraries by corner
+# The fakerams have a typical view only, which both corners take; the SDC derates it by 10%.
+# The kit's second RVT SIMPLE view of 2025 is left out, so each corner has one library of a kind.
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2[012]*.lib.gz]
+    }
+    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_*.lib]
   }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
-foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 
 set_thread_count $::env(THREADS)

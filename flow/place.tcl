@@ -2,13 +2,15 @@ source flow/kit.tcl
 source flow/settings.tcl
 
 read_db $::env(BUILD)/floorplan.odb
-read_sdc $::env(SDC)
+source flow/constraints.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# First placement with the pins free on their edges, then the pins again, by the cells
+# First placement with the pins free on their edges, the scan chains by it, then the pins
+# again, by the cells
 global_placement -skip_io -density $place_density
+source flow/scan_stitch.tcl
 place_pins -hor_layers $side_layers_horizontal -ver_layers $side_layers_vertical \
   -min_distance $side_pin_tracks -min_distance_in_tracks
 
@@ -17,6 +19,7 @@ global_placement -timing_driven -density $place_density
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
+source flow/port_buffers.tcl
 repair_design
 
 detailed_placement
