@@ -8,6 +8,10 @@ run_synthesis = SYNTH_OUT=$(BUILD) SDC=$(FUNC_SDC) SDC_DIR=/opt/signoff \
 # the stage's database
 run_layout = laypnr -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1).log -exit flow/$(1).tcl
 
+# Hand-off views from the final database: laypnr, a session for the abstract and one a corner for
+# the timing model and parasitics, each with its log beside the stage logs
+run_views = laypnr -no_init -no_splash -threads $(THREADS) -log $(BUILD)/views_$(1).log -exit flow/$(2).tcl
+
 # GDS merge and the layout picture: KLayout
 run_gds = python3 flow/gds.py
 run_picture = klayout -zz -r flow/picture.py
