@@ -33,7 +33,7 @@ stamp := scripts/stamp.sh
 kit_scripts := flow/kit.tcl flow/settings.tcl
 timing_scripts := flow/constraints.tcl flow/report.tcl $(FUNC_SDC)
 
-.PHONY: check-unknown check-scan ci model-test function layout-early equiv equiv-synth all synth floorplan place repair cts groute route final picture check signoff signoff-timing early lint sim model clean FORCE
+.PHONY: check-unknown check-scan ci model-test function layout-early equiv equiv-synth equiv-final all synth floorplan place repair cts groute route final picture views check check-final signoff signoff-timing early lint sim model clean FORCE
 
 all: place
 
@@ -117,14 +117,51 @@ $(BUILD)/layout.png: $(BUILD)/final.gds flow/picture.py
 
 picture: $(BUILD)/layout.png
 
+# Hand-off views: GDS, abstract, netlist, constraints, and a timing model and parasitics for each corner
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/alf_func.sdc $(VIEWS)/alf_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+$(BUILD)/views.sha: $(BUILD)/final.odb FORCE
+	@$(stamp) $@ $(BUILD)/final.odb flow/views_abstract.tcl flow/views_timing.tcl $(FUNC_SDC)
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/views.sha
+	mkdir -p $(VIEWS)
+	$(call run_views,abstract,views_abstract)
+
+# The models are written without set_driving_cell, since it would add the buffer's delay to every
+# input arc and the top drives the ports with its own cells
+$(BUILD)/alf_func_model.sdc: $(BUILD)/views.sha
+	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $@
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/views.sha $(BUILD)/alf_func_model.sdc
+	mkdir -p $(VIEWS)
+	CORNER=$* SDC=$(BUILD)/alf_func_model.sdc $(call run_views,$*,views_timing)
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(BUILD)/final.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
 # Floorplan and scan targets
 check: $(BUILD)/place.odb
 	CHECK_DEF=$(BUILD)/floorplan.def CHECK_STAGE=floorplan $(run_check) scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD)/place.def CHECK_STAGE=place $(run_check) scripts/check_floorplan.tcl
 
-# Sign-off
-signoff: final
-	$(run_signoff)
+check-final: $(BUILD)/final.odb
+	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final $(run_check) scripts/check_floorplan.tcl
+
+# Sign-off: every stage to GDS and the views, the sign-off command, then our own checks
+signoff: final views
+	SIGNOFF_RUN="$(run_signoff)" scripts/signoff.sh
 
 # Timing, electrical and clock checks alone, on the final layout
 signoff-timing: $(BUILD)/final.odb
@@ -146,13 +183,16 @@ function:
 layout-early: $(BUILD)/place.odb
 	$(run_signoff) -D stage=place --only placement,macros,grid --out build/signoff/layout_early -j $(THREADS)
 
-# Equivalence of the placed netlist, and of the synthesized one, against the RTL
+# Equivalence of the placed, synthesized and final netlists against the RTL
 equiv: $(BUILD)/place.odb
 	NETLIST_DEF=$(BUILD)/place.def NETLIST_OUT=$(BUILD)/place.v $(call run_layout,netlist)
 	$(run_equiv) $(BUILD)/place.v $(BUILD)/equiv_place
 
 equiv-synth: $(BUILD)/synth.v
 	$(run_equiv) $(BUILD)/synth.v $(BUILD)/equiv_synth
+
+equiv-final: $(BUILD)/final.v
+	$(run_equiv) $(BUILD)/final.v $(BUILD)/equiv_final
 
 # Own checks: no unknown control output after reset (RTL and synthesized netlist), scan shift
 check-unknown: $(BUILD)/synth.v

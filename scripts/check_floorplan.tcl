@@ -1,4 +1,4 @@
-# Floorplan and scan targets on the DEF in CHECK_DEF, at CHECK_STAGE floorplan or place
+# Floorplan and scan targets on the DEF in CHECK_DEF, at CHECK_STAGE floorplan, place or final
 
 source flow/settings.tcl
 
@@ -12,6 +12,10 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan place final}} {
+  puts "CHECK_STAGE is $stage, not floorplan, place or final"
+  exit 1
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -38,6 +42,7 @@ set tolerance 0.01
 # Utilization
 set cell_area 0.0
 set tap_area 0.0
+set fill_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt_cells 0
@@ -48,6 +53,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -61,6 +68,9 @@ set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100 * $core_utilization}]
 puts [format "Utilization: %.1f%% of %.0f um2 from cells and macros, %.1f%% with taps (target %.0f%% at the floorplan)" \
   $utilization $core_area [expr {100 * ($cell_area + $macro_area + $tap_area) / $core_area}] $target]
+if {$fill_area > 0} {
+  puts [format "Fill: %.1f%% of the core in decap and filler cells, left out of the figures here" [expr {100 * $fill_area / $core_area}]]
+}
 if {$stage eq "floorplan" && abs($utilization - $target) > 2.0} {
   miss [format "utilization %.1f%% is outside %.0f%% +- 2 at the floorplan" $utilization $target]
 }
@@ -167,7 +177,7 @@ dict for {label inst} $macros {
   }
 }
 
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set intruders 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
