@@ -11,7 +11,7 @@ carries the fixes. A second review then read the fixed plan against the
 requirements for cases the first had missed (rows S1 to S5), and nothing was
 run in it. The last column names
 the testbench runs, sign-off checks and run records that cover each case, and
-those marked planned do not exist yet.
+says how they came out. Those marked planned do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ those marked planned do not exist yet.
      - Every macro has a read register at its pin edge that loads in the
        cycle after each read, whatever ``pipe_en`` does, and the pipeline
        takes the word from there.
-     - ``stall`` and ``midwrite`` runs, the testbench on the netlists with the
-       kit's macro behaviour (all planned)
+     - ``stall`` (seeds 1 and 2) and ``midwrite`` runs pass. The testbench on
+       the netlists with the kit's macro behaviour is planned
    * - R2
      - The five-line drain leaves about 12 output beats of the last row
        (columns near 228 to 251) in the column delay and lane stages. A
@@ -44,8 +44,8 @@ those marked planned do not exist yet.
      - The drain runs until the beat tagged as the stripe's last output has
        left the pipeline, with ``pix_in_ready`` low throughout, so packets
        sent between stripes are parsed after it.
-     - ``workload`` and ``stall`` end only on all 152 × 124 output beats,
-       ``short2`` changes a word between two stripes (all planned)
+     - ``workload`` and ``stall`` (seeds 1 and 2) end only on all 152 × 124
+       output beats, ``short2`` changes a word between two stripes. All pass
    * - R3
      - A picture whose last CTU row has a full 128 lines (``H`` = 256, 1024,
        4096) gets no virtual boundary in that row, but VVC skips it only in a
@@ -55,7 +55,7 @@ those marked planned do not exist yet.
        which is at most 120 since heights are multiples of 8.
      - ``h128`` (boundary kept in a full last row), ``ctuwin`` (boundary at
        252 kept, none in the 8-line last row), ``workload`` (24-line last
-       row) (all planned)
+       row). All pass
    * - R4
      - The class cannot be kept in LB1's spare bits. Word a would need it when
        it is written on beat 2a+3, one beat after block a's last classifier
@@ -64,8 +64,12 @@ those marked planned do not exist yet.
      - serious
      - A class store of 62 five-bit registers is written on the block's first
        row and read for its other three.
-     - Model comparison on every row of ``workload``, a mutant on the class
-       store in the sign-off mutant check (planned)
+     - Model comparison on every row of ``workload`` passes. The sign-off
+       mutant check passes, with 30 of 30 mutants caught and 18 of 20 in
+       control logic, and the three it draws in the class store are caught.
+       Of the two survivors, 106 drops the reset of one window tag bit, which
+       the minimum reset's second forced step clears, and 107 the reset of a
+       CTU slot's set, which no disabled CTU uses
    * - R5
      - While ``pix_out_ready`` holds ``pipe_en`` low, the synchronous reset
        cannot reach the control flops behind the ``pipe_en`` clock gates.
@@ -73,8 +77,9 @@ those marked planned do not exist yet.
      - serious
      - ``pipe_en`` is forced high while the internal reset is active, and the
        minimum assertion is 8 cycles.
-     - ``reset`` run asserted mid-stripe with ``pix_out_ready`` low, at
-       8 cycles, from a random start state (planned)
+     - ``reset`` run (seeds 1 and 2) asserted mid-stripe with
+       ``pix_out_ready`` low, at 8 cycles, passes. It starts from the
+       simulator's zero state, and a start from a random state is planned
    * - R6
      - ``pix_in_ready`` and ``pix_out_valid`` are registers with a synchronous
        reset, so in the first cycle of the internal reset they still show
@@ -83,8 +88,8 @@ those marked planned do not exist yet.
      - Both are low in every cycle of the internal reset. The synchronizer's
        two-cycle latency is specified, and beats accepted before the reset
        takes effect are lost with the data in flight.
-     - ``reset`` run with the assertion in each cycle of a handshake and a
-       transfer in the first cycle after reset (planned)
+     - ``reset`` run (seeds 1 and 2) with the assertion in each cycle of a
+       handshake and a transfer in the first cycle after reset passes
    * - R7
      - Choosing ``LANES`` by the cell count nearest 50,000 can pick 1 (for
        example 58,000 cells with 2 lanes and about 49,500 with 1), which gives
@@ -93,8 +98,9 @@ those marked planned do not exist yet.
      - The locked goal assumes 2 lanes. If the first synthesis picks 1, the
        goal is changed to 990 before RTL freeze, and the miss stays pending
        until then.
-     - First synthesis at both values, recorded in runs/, and the
-       ``workload`` throughput figure (planned)
+     - First synthesis at both values, recorded in runs/ (``LANES`` = 2
+       kept), and the ``workload`` throughput figure of 1999 samples per
+       kilocycle
    * - R8
      - A CTU set and enable switched at the input when line 128k+5 starts
        would reach the last beats of row 128k-1 that are still at the
@@ -102,16 +108,17 @@ those marked planned do not exist yet.
      - minor
      - The CTU enable and set are tagged on each beat at entry and travel
        down the pipeline with it.
-     - ``workload`` (row 1 control differs from row 0 in every CTU column),
-       ``ctuwin`` (planned)
+     - ``workload`` (row 1 control differs from row 0 in every CTU column)
+       and ``ctuwin`` pass
    * - R9
      - A reset of this block alone drops the fabric's reference beats, and the
        bus has valid but no ready.
      - minor
      - The reference stages have no reset and carry the fabric's beats
        through. They settle two cycles after ``ref_in_valid`` is low.
-     - ``reset`` run with reference traffic, the four-state simulation after
-       reset (planned)
+     - ``reset`` run (seeds 1 and 2) with reference traffic passes. The
+       four-state unknown-value check after reset passes on the RTL and the
+       synthesized netlist
    * - R10
      - Budget details. The SDC period must be 888.9 ps, since 889 ps misses
        1.125 GHz. Hold into the macros needs about 63 ps, of which the early
@@ -120,14 +127,17 @@ those marked planned do not exist yet.
        64 flops breaks the 60 ps clock-slew limit.
      - minor
      - Corrected in the plan's budgets and carried into the constraints.
-     - Sign-off setup, hold and clock checks in both modes (planned)
+     - The sign-off timing run on the final layout passes setup, hold, clock
+       and electrical checks in both modes at SS, TT and FF. An earlier
+       layout failed hold by 0.34 ps at FF, as recorded in runs/
    * - R11
      - The locked ``cells = 100000`` allows up to 150,000 logic cells.
      - note
      - Kept. The base is twice the plan because synthesis settings move the
        count by half. The project's own count tracks the 50,000 plan and
        sets ``LANES``.
-     - Cell count of every synthesis in runs/ (planned)
+     - Cell count of every synthesis in runs/ (30,152 cells at ``LANES`` =
+       2)
    * - R12
      - The macro power in the limits is added to the fakeram Liberty's own
        clock energy, so the IR-drop check counts about twice the stated macro
@@ -140,8 +150,8 @@ those marked planned do not exist yet.
        requirements give +64 and a shift of 7.
      - note
      - Kept as required at every row, and the specification says so.
-     - Model comparison at rows 123 and 124 in ``workload`` and ``h128``
-       (planned)
+     - Model comparison at rows 123 and 124 in ``workload`` and ``h128``.
+       Both pass
    * - S1
      - The macro read register loads after every read regardless of the
        pipeline. If the pipeline took the word at the wrong step, a second
@@ -153,14 +163,14 @@ those marked planned do not exist yet.
        same step at which the next read can be issued. The coefficient store
        is read once per block for the same reason, since both beats of a
        block share class and set.
-     - ``stall`` run with random and periodic holds, and a directed hold
-       pattern (planned)
+     - ``stall`` runs with random holds (seeds 1 and 2), and the ``holds``
+       run with periodic and directed hold patterns. All pass
    * - S2
      - A CTU control packet sent early is applied to the wrong row.
      - minor
      - The legal window and the slot rule are stated in the specification
        and the Likasi-ALF interface notes.
-     - ``ctuwin`` sends packets at both ends of the window (planned)
+     - ``ctuwin`` sends packets at both ends of the window, and passes
    * - S3
      - A write-back that raises ``pix_out_ready`` only after
        ``pix_out_valid`` deadlocks the block at reset and at every stripe
@@ -176,8 +186,8 @@ those marked planned do not exist yet.
      - serious
      - After reset the input discards beats until one has a first-of-stripe
        or first-of-packet flag.
-     - ``reset`` run, whose input after the reset begins with cut beats
-       (planned)
+     - ``reset`` run (seeds 1 and 2), whose input after the reset begins
+       with cut beats, passes
    * - S5
      - Classifier padding at the virtual boundary had conflicting readings.
      - minor
@@ -186,7 +196,7 @@ those marked planned do not exist yet.
        rows is scaled by 3/2, for the blocks at lines 120 and 124 of each CTU
        row.
      - Model self-checks, and the runs that cross line 124: ``workload``,
-       ``stall``, ``h128`` and ``ctuwin`` (planned)
+       ``stall``, ``h128`` and ``ctuwin``. All pass
 
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,

@@ -1,0 +1,283 @@
+Runs
+====
+
+Every run below is of the same RTL, which has not changed since commit
+15c9918. Synthesis ran from commit 1dfc661. R0 repaired the placement that
+1dfc661's flow gives, with a script of its own. R1 to R7 ran on the layout flow
+while it was being written, and R8 to R16 on the flow as committed in 1ffa5ba.
+R8 to R14 used earlier values of two of its settings (the macro clock reach
+and the hold margin at global route), which the outcome column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 12 7 8 9 8 5 8 27
+
+   * - run
+     - commit
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area um²
+     - outcome
+   * - synth
+     - 1dfc661
+     - synthesis
+     - +1
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10,985.6
+     - 30,152 cells, 8,071 registers at ``LANES`` = 2, which we kept
+   * - synth 1
+     - 1dfc661
+     - synthesis
+     - +2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,968.4
+     - 23,517 cells, 7,018 registers at ``LANES`` = 1, not used
+   * - R0
+     - 1dfc661
+     - placement repair
+     - +6.2
+     - 0.0
+     - +13.6 ideal
+     - \-
+     - \-
+     - 12,128
+     - from -89.5 ps, no scan chains. A trial hold repair on ideal clocks took
+       1,057 buffers and was not kept
+   * - R1
+     - before 1ffa5ba
+     - placement repair
+     - +22.2
+     - 0.0
+     - -14.6 ideal
+     - \-
+     - \-
+     - 12,022
+     - from -67.5 ps, chains stitched. Hold is left for after the tree
+   * - R2
+     - before 1ffa5ba
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - trial tree without the macros: latency 210.8 to 224.0 ps at SS, skew
+       13.2 ps
+   * - R3
+     - before 1ffa5ba
+     - clock tree, failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - no ungated tree net within 30 um of LB0's clock pin
+   * - R4
+     - before 1ffa5ba
+     - clock tree
+     - +15.4
+     - 0.0
+     - +5.3
+     - \-
+     - \-
+     - 12,305
+     - macro clock pins straight on tree nets put CA and LB1 15 to 27 ps late
+   * - R5
+     - before 1ffa5ba
+     - clock tree
+     - +14.7
+     - 0.0
+     - +5.5
+     - \-
+     - \-
+     - 12,277
+     - a buffer per macro clock pin, reach 40 um. CA and LB1 only 3 and 4 ps
+       early
+   * - R6
+     - before 1ffa5ba
+     - clock tree
+     - +15.1
+     - 0.0
+     - +5.5
+     - \-
+     - \-
+     - 12,266
+     - reach 50 um, macros 26 to 36 ps early
+   * - R7
+     - before 1ffa5ba
+     - global route, stopped
+     - -13.8
+     - -13.8
+     - +7.7
+     - 435
+     - \-
+     - 12,345
+     - overflow at the LB1 and LB0 corners from the reference bus buffers
+   * - R8
+     - 1ffa5ba
+     - global route
+     - +10.8
+     - 0.0
+     - +7.6
+     - 0
+     - \-
+     - 12,352
+     - reference bus buffers moved to their registers. CA only 4 ps early
+   * - R9
+     - 1ffa5ba
+     - global route
+     - +9.0
+     - 0.0
+     - +6.8
+     - 0
+     - \-
+     - 12,343
+     - reach 70 um, macros 26.6 to 42.0 ps early. Hold margin 5 ps
+   * - R10
+     - 1ffa5ba
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - 2,147 markers after the first pass, 279,848 um of wire
+   * - R11
+     - 1ffa5ba
+     - final, failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - fill stopped, no RVT filler offered
+   * - R12
+     - 1ffa5ba
+     - final
+     - +17.9
+     - 0.0
+     - +1.3
+     - 0
+     - 0
+     - 12,343
+     - fillers of all three threshold voltages, 320,531 cells
+   * - R13
+     - 1ffa5ba
+     - final
+     - +17.8
+     - 0.0
+     - +1.3
+     - 0
+     - 0
+     - 12,343
+     - decaps and fillers, 57,422 cells. GDS and picture
+   * - R13 sign-off
+     - 1ffa5ba
+     - sign-off timing, failed
+     - +23.4
+     - \-
+     - -0.34
+     - \-
+     - \-
+     - \-
+     - hold at FF in both modes, ``ref_in_data[7]`` into the first reference
+       stage
+   * - R14
+     - 1ffa5ba
+     - final
+     - +18.1
+     - 0.0
+     - -1.2
+     - 0
+     - 0
+     - 12,395
+     - hold margin 10 ps. The same endpoint fails in the flow's own timing
+   * - R15
+     - 1ffa5ba
+     - final
+     - +17.6
+     - 0.0
+     - +6.5
+     - 0
+     - 0
+     - 12,490
+     - hold margin 15 ps, 3,893 hold buffers at global route, 58,059 fill cells
+   * - R15 sign-off
+     - 1ffa5ba
+     - sign-off timing, passed
+     - +23.6
+     - \-
+     - +6.2
+     - \-
+     - \-
+     - \-
+     - setup, hold, electrical and clocks pass at SS, TT and FF in both modes
+   * - R16
+     - 1ffa5ba
+     - final
+     - +17.6
+     - 0.0
+     - +6.5
+     - 0
+     - 0
+     - 12,490
+     - clean rebuild from synthesis in 84 s. The final DEF is identical to
+       R15's
+
+How the figures were taken
+--------------------------
+
+Setup figures are at the slow corner (SS) and hold figures at the fast corner
+(FF), both in the functional constraints, which leave ``scan_en`` free so that
+the scan shift paths are timed as well. Up to global route the flow's figures
+rest on estimated parasitics, from the placement or from the global routes.
+The final figures are taken on the routed layout, extracted with the kit's RC
+rules. The sign-off timing run extracts the layout itself with the same rules
+and times both modes (``func`` and ``shift``) at SS, TT and FF. It uses one
+extraction for all three corners. The sign-off run gives no TNS.
+
+For synthesis the WNS is its own estimate of the layout (wires, clock tree and
+port buffers). Area is the standard cells plus the 6,424 um² of the five
+macros, in a core of 22,550 um², and leaves out fill. DRC is the router's
+marker count, and overflow is the global router's track overflow against the
+capacity left after the 25% adjustment on every layer. A dash means that the
+run did not reach the stage or printed no such figure.
+
+The SRAM macros have typical-only timing views, so every figure on a path
+that starts or ends at a macro, and every macro clock arrival, is an estimate.
+The sign-off report says so for each run::
+
+   note: paths that touch fakeram7_256x32, fakeram7_64x256, fakeram_256x128 are estimates: the timing views are typical only
+
+The logs of R3, R4 and R11 were overwritten by later runs. Their figures and
+messages are as noted when they ran.
+
+Records
+-------
+
+The runs that decided something each have a record in this folder: the first
+synthesis and the choice of ``LANES``, the placement repair (R0 and R1), the
+macro clocks (R3 to R6 and R9), the global-route overflow (R7 and R8), the
+fill (R11 to R13) and the sign-off hold failure (R13 to R15).
+
+Not run yet
+-----------
+
+The sign-off timing runs checked only slack, electrical limits and clocks.
+Equivalence of the final netlist, simulation of the netlists, DRC and LVS by
+the sign-off decks, antennas, power and IR drop come from the full sign-off
+run, which was not finished when this table was written.
