@@ -60,6 +60,8 @@ set east_pins [llength [concat [get_ports pix_out_*] [get_ports scan_out*]]]
 set pin_pitch [expr {$side_pin_tracks * [microns [[[$db getTech] findLayer M4] getPitch]]}]
 set east_height [expr {[microns [[$pb getMaster] getHeight]] + [microns [[$ca getMaster] getHeight]] + 2 * $macro_halo + $east_pins * $pin_pitch}]
 set short_core_height $core_height
+# The outline keeps its aspect: where the east column needs more height, the core grows in both
+# directions and the utilization falls below the start value
 if {$core_height < $east_height} {
   set core_height $east_height
 }
@@ -68,7 +70,7 @@ set site_um [microns [$site getWidth]]
 set row_um [microns [$site getHeight]]
 set rows [expr {int(ceil($core_height / $row_um))}]
 set core_height [expr {$rows * $row_um}]
-set sites [expr {int(ceil($core_area / $core_height / $site_um))}]
+set sites [expr {int(ceil($core_aspect * $core_height / $site_um))}]
 set core_width [expr {$sites * $site_um}]
 
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" $cell_area $macro_area $core_area [expr {100 * $core_utilization}]]

@@ -71,8 +71,15 @@ puts [format "Utilization: %.1f%% of %.0f um2 from cells and macros, %.1f%% with
 if {$fill_area > 0} {
   puts [format "Fill: %.1f%% of the core in decap and filler cells, left out of the figures here" [expr {100 * $fill_area / $core_area}]]
 }
-if {$stage eq "floorplan" && abs($utilization - $target) > 2.0} {
-  miss [format "utilization %.1f%% is outside %.0f%% +- 2 at the floorplan" $utilization $target]
+if {$stage eq "floorplan" && $utilization > $target + 2.0} {
+  miss [format "utilization %.1f%% is over %.0f%% + 2 at the floorplan" $utilization $target]
+}
+
+# Outline
+set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
+puts [format "Outline: core %.3f x %.3f um, aspect %.3f:1 (target %.1f:1)" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect $core_aspect]
+if {abs($aspect - $core_aspect) > 0.05} {
+  miss [format "core aspect %.3f:1 is outside %.1f:1 +- 0.05" $aspect $core_aspect]
 }
 
 # Macros: corners and the side their pins face

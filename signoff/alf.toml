@@ -43,3 +43,12 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset input, taken through the two-flop synchronizer u_sync"
 
+
+# The plan's clock tree targets at the slow corner
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.300
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.040
