@@ -343,6 +343,43 @@ pipeline. ``pix_in_ready`` stays low from the cycle after the last beat is
 accepted until the drain ends, so packets sent between stripes are parsed only
 after every sample of the stripe has read its coefficients.
 
+The positions of a beat, counted in pipe steps from the input register P0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - line buffers and window
+     - classifier, coefficients, filters
+   * - P0
+     - input register; line buffer read of word a as beat 2a leaves
+     -
+   * - P1 to P3
+     - read register loads; the nine deblocked rows and the pre-deblocking
+       row stand at P3 with their row-select codes
+     -
+   * - P4 to P8
+     - padded lane rows enter the column delay
+     - classifier stages C1 to C3 (Laplacians, row sums, window sum and
+       band sum), class store read
+   * - P9 (PR)
+     -
+     - class and CTU set form the coefficient read address
+   * - P10 (PF)
+     - fixed-filter taps
+     - fixed filters, two stages
+   * - P12 (S0)
+     - lane taps, pre-deblocking sample and tags
+     - lane stage L1; the coefficient register holds the block's word
+   * - P13 to P16
+     -
+     - lane stages L2 to L4, then the output skid buffer
+
+With ``LANES`` = 2 the block takes one beat per cycle. With ``LANES`` = 1 a
+single lane and fixed filter take the even column in the cycle after a step
+and the odd column in the step cycle, so a beat takes two cycles and the rate
+halves. The product uses 2.
+
 Memories
 --------
 
@@ -442,3 +479,113 @@ The scan ports are in the RTL with ``scan_out`` tied low. The 16 chains are
 stitched after placement, each from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge, using SDFH flip-flops, whose output is
 inverted. Every clock gate's test enable is ``scan_en``.
+
+Sizes and budgets
+-----------------
+
+The first synthesis at the slow corner gave 30,152 cells (8,071 registers)
+with two lanes and 23,517 with one, so ``LANES`` is 2, the value nearer the
+plan's 50,000. The standard cells take 5,302 um² once every flop is a scan
+flop, and the five macros 6,424 um².
+
+The clock period is 888.9 ps (1.125 GHz), with 27 ps of setup and 8 ps of
+hold uncertainty, 5% derate on cells and wires and 10% on the macros, whose
+models are typical only. The port budgets count from the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS before derates
+     - how it is met
+   * - ``pix_in_*`` and ``pix_out_ready`` to a register
+     - 888.9 - 355 - 27 - setup, about 490 ps
+     - input registers next to the west pins; ``pipe_en`` takes the input
+       skid buffer's occupancy, not the pins
+   * - register to ``pix_*`` outputs
+     - about 500 ps
+     - ``pix_in_ready`` and the output skid buffer are registers, gated only
+       by the synchronized reset
+   * - ``ref_in`` to stage 1, stage 2 to ``ref_out``
+     - about 400 ps
+     - both stages in the west gap between LB0 and LB1
+   * - coefficient register to L2
+     - one period
+     - pre-decoded word; L2 is its only load
+   * - macro clock to read register
+     - 888.9 - 27 - 240 ps of access, about 620 ps
+     - read registers at the pin edge
+   * - hold into the macros
+     - about 63 ps
+     - macro clock pins about 40 ps early at SS, delay cells for the rest
+
+Floorplan
+---------
+
+The core is 208.224 x 138.780 um (a 1.5:1 rectangle) inside a die of
+212.544 x 143.100 um. Its height comes from the east column, which stacks PB
+(46.8 um) over CA (84.0 um) with the output pins between them. The core keeps
+the 1.5:1 outline, so the cells and macros fill 40.6% of it at the floorplan
+against the planned start of 52%: the cell area came in at 5,302 um² against
+the estimated 8,000 to 8,700 um². The free area leaves more tracks for the
+reference bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - contents
+   * - west column
+     - LB0 at the north-west corner and LB1 at the south-west corner, mirrored
+       so their pins face east; between them the input interface, both
+       reference stages and their port buffers
+   * - middle
+     - window, classifier, fixed filters, lanes and the coefficient register
+   * - east column
+     - PB at the north-east corner and CA at the south-east corner, pins
+       facing west; CB west of CA facing it across a 13 um channel for the
+       read path; the output pins between PB and CA
+
+Every macro has a 2.16 um halo with a placement blockage and no rows. The
+reference bus enters on the north edge and leaves on the south edge on M5 and
+M7, in bit order from west to east (valid, then data bit 0 to 511) at the same
+x on both edges, between x = 2.2 and 34.9 um, so its wires run straight down
+over LB0 and LB1, which block only M1 to M4. Samples enter on the west edge
+and leave on the east edge, and ``core_clk`` enters at the north edge's
+centre. Signals route on M2 to M7.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 straps at a 5.4 um pitch run over cells
+and macros, M7 straps at 10.8 um, and M8 and M9 straps at 21.6 um carry power
+only, with the block's supply pins on M9. The macros' rails on M4 connect to
+the M5 straps. The cuts from M6 up are spaced out, since the default via
+arrays break the V6 to V8 spacing rules.
+
+Clock tree
+----------
+
+One tree of LVT buffers drives ``core_clk`` from the north pin. Its wires are
+estimated on M5, and the leaves below the 154 clock gates are buffered so the
+clock slew stays under 60 ps. Each macro's clock pin hangs on a buffer of its
+own on the register tree, placed so that the macros are clocked about 40 ps
+ahead of the registers at SS. The targets at SS are 300 ps of insertion and
+40 ps of skew, with the port registers within 30 ps of the mean arrival.
+
+Scan
+^^^^
+
+Every flop is an SDFH scan flop. The 16 chains of 503 to 506 flops are
+stitched by location after the first global placement, from ``scan_in[i]`` on
+the west edge to ``scan_out[i]`` on the east edge. The two synchronizer flops
+lead chain 4, first stage first, so no chain ends on the synchronizer.
+``scan_en`` is buffered as a tree.
+
+RTL freeze
+----------
+
+The RTL, the outline (die 212.544 x 143.100 um, core 208.224 x 138.780 um)
+and the pin placement are frozen from commit 3ed68cb on. A later RTL
+change needs a reason from a report, a review or a failing test.

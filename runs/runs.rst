@@ -237,6 +237,37 @@ and the hold margin at global route), which the outcome column gives.
      - 12,490
      - clean rebuild from synthesis in 84 s. The final DEF is identical to
        R15's
+   * - S1
+     - 577bdf8
+     - full sign-off, 1.17:1 core
+     - +23.6
+     - \-
+     - +6.2
+     - 0
+     - 0
+     - 12,490
+     - every check passes but record, which had no runs/signoff.csv yet
+   * - R17
+     - 3ed68cb
+     - final, 1.5:1 core
+     - +4.9
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - \-
+     - the outline trial: 208.2 x 138.8 um core at 40.6%; sign-off timing
+       +13.3 ps setup, +2.4 ps hold, skew 23.9 ps
+   * - S2
+     - 3ed68cb
+     - full sign-off, 1.5:1 core
+     - +13.3
+     - \-
+     - +2.4
+     - 0
+     - 0
+     - \-
+     - SIGNOFF PASS, recorded in runs/signoff.csv
 
 How the figures were taken
 --------------------------
@@ -274,10 +305,8 @@ synthesis and the choice of ``LANES``, the placement repair (R0 and R1), the
 macro clocks (R3 to R6 and R9), the global-route overflow (R7 and R8), the
 fill (R11 to R13) and the sign-off hold failure (R13 to R15).
 
-Not run yet
------------
+Full sign-off
+-------------
 
-The sign-off timing runs checked only slack, electrical limits and clocks.
-Equivalence of the final netlist, simulation of the netlists, DRC and LVS by
-the sign-off decks, antennas, power and IR drop come from the full sign-off
-run, which was not finished when this table was written.
+The full sign-off runs S1 and S2 are described in the records of the outline
+choice and of the sign-off. S2, on the 1.5:1 core, passed every check.
