@@ -380,6 +380,81 @@ if {$plain} {
 if {$loose} {
   miss "$loose scan flops have their SE off the scan_en net"
 }
+# Chains: from scan_in[i] through scan flops' SI and QN to scan_out[i], once stitched
+# Buffers, inverters and delay cells may stand between two flops of a chain.
+proc chain_next {net} {
+  set seen {}
+  set nets [list $net]
+  set flops {}
+  set ports {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+  }
+  if {[llength $flops] == 1} {
+    return [list flop [lindex $flops 0]]
+  }
+  if {[llength $flops] > 1} {
+    return [list fork "[llength $flops] scan inputs"]
+  }
+  set scan_ports [lsearch -all -inline -glob $ports scan_out*]
+  if {[llength $scan_ports]} {
+    return [list port [lindex $scan_ports 0]]
+  }
+  return [list none [join $ports ,]]
+}
+
+if {$stage ne "floorplan"} {
+  set lengths {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $length <= $scan} {
+      lassign [chain_next $net] kind what
+      if {$kind ne "flop"} {
+        set end $what
+        break
+      }
+      incr length
+      set net [[$what findITerm QN] getNet]
+    }
+    lappend lengths $length
+    if {$end ne "scan_out\[$chain\]"} {
+      miss "chain $chain from scan_in\[$chain\] ends at '$end' after $length flops, not at scan_out\[$chain\]"
+    }
+  }
+  set total [tcl::mathop::+ {*}$lengths]
+  puts "Chains: 16 of [join $lengths { }] flops, $total in all"
+  if {$total != $scan} {
+    miss "the chains hold $total of the $scan scan flops"
+  }
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.02 * $scan / 16 + 1} {
+    miss "chain lengths differ by more than 2%"
+  }
+}
+
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 puts [format "Vt: %d of %d cells SLVT (%.1f%%)" $slvt_cells $cells $slvt_share]
 if {$slvt_share > 28.0} {
