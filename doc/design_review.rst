@@ -80,7 +80,11 @@ says how they came out.
      - ``reset`` run (seeds 1 and 2) asserted mid-stripe with
        ``pix_out_ready`` low, at 8 cycles, passes. It starts from the simulator's zero state. The sign-off netlist
        simulation runs every bench run, this one included, from three random
-       starts and from all ones, and passes (run S2)
+       starts and from all ones, and passes (run S2). No run fails with the
+       fix undone (planted fault r5_no_reset_step, not listed), because in the
+       built design every flop with a reset is clocked by ``core_clk``
+       directly and no flop behind a clock gate has one. The fix is kept for
+       any later reset flop behind a gate, and the gap is listed as a weakness
    * - R6
      - ``pix_in_ready`` and ``pix_out_valid`` are registers with a synchronous
        reset, so in the first cycle of the internal reset they still show

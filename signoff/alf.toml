@@ -52,3 +52,44 @@ max = 0.300
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.040
+
+# Each serious review finding's fix, undone in a copy, fails the run that covers it
+[[fault]]
+patch = "tests/faults/r1_coef_read_on_step.patch"
+fails = "bench:run/test=stall,seed=1"
+
+[[fault]]
+patch = "tests/faults/r1_linebuf_read_on_step.patch"
+fails = "bench:run/test=stall,seed=1"
+
+[[fault]]
+patch = "tests/faults/r2_drain_by_count.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/r3_no_boundary_full_last_row.patch"
+fails = "bench:run/test=h128"
+
+[[fault]]
+patch = "tests/faults/r4_class_not_stored.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/r6_ready_in_reset.patch"
+fails = "bench:run/test=reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/r6_valid_in_reset.patch"
+fails = "bench:run/test=reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/s1_linebuf_half_late.patch"
+fails = "bench:run/test=holds"
+
+[[fault]]
+patch = "tests/faults/s1_coef_word_every_step.patch"
+fails = "bench:run/test=holds"
+
+[[fault]]
+patch = "tests/faults/s4_no_discard_after_reset.patch"
+fails = "bench:run/test=reset,seed=1"
