@@ -59,3 +59,12 @@ Not covered by this run: the DRC deck ran on 66 of the die's 330 windows, as
 it does on large dies; the macros have no layout, so DRC and LVS treat them as
 their LEF pins; glitch power is left out; and 47 of 25,725 compare points of
 the RTL comparison rest on random simulation rather than proof.
+
+``make signoff`` then ran on clean clones of commits 2ad07ca and 61f605f,
+rebuilding everything from the RTL. Both gave SIGNOFF PASS with the record
+check within its bounds, the second with the ten planted faults caught::
+
+   PASS  faults       10 of 10 items passed, 54 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS alf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 5 own checks passed
