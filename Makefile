@@ -1,7 +1,7 @@
 # Likasi-ALF: synthesis, layout and sign-off of alf_top
 # Stages restart from the first one whose inputs' contents changed; the commands are in tools/.
 
-include tools/flow.mk
+include tools/flow.mk $(filter-out tools/flow.mk,$(sort $(wildcard tools/*.mk)))
 
 TOP := alf_top
 BUILD ?= build/alf
@@ -217,3 +217,6 @@ model:
 
 clean:
 	rm -rf $(BUILD)
+
+# Further targets, a file for each group
+include $(sort $(wildcard make/*.mk))
