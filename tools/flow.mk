@@ -14,7 +14,7 @@ run_views = laypnr -no_init -no_splash -threads $(THREADS) -log $(BUILD)/views_$
 
 # GDS merge and the layout picture: KLayout
 run_gds = python3 flow/gds.py
-run_picture = klayout -zz -r flow/picture.py
+run_picture = python3 flow/picture.py
 
 # Floorplan check: OpenROAD, which laypnr's .odb doesn't suit, so it reads DEF
 run_check = openroad -no_init -no_splash -exit
