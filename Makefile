@@ -112,8 +112,8 @@ $(BUILD)/final.odb: $(BUILD)/final.sha
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	$(run_gds) $(BUILD)/final.def $@
 
-$(BUILD)/layout.png: $(BUILD)/final.gds flow/picture.py
-	$(run_picture) -rd gds_file=$(BUILD)/final.gds -rd png_file=$@ -rd png_width=800 -rd lef_dir=$(PLATFORM_DIR)/lef
+$(BUILD)/layout.png: $(BUILD)/final.odb flow/picture.py
+	$(run_picture) $(BUILD)/final.def $@
 
 picture: $(BUILD)/layout.png
 
