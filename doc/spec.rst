@@ -523,13 +523,68 @@ the registers.
 Floorplan
 ---------
 
-The core is 208.224 x 138.780 um (a 1.5:1 rectangle) inside a die of
-212.544 x 143.100 um. Its height comes from the east column, which stacks PB
-(46.8 um) over CA (84.0 um) with the output pins between them. The core keeps
-the 1.5:1 outline, so the cells and macros fill 40.6% of it at the floorplan
-against the planned start of 52%: the cell area came in at 5,302 um² against
-the estimated 8,000 to 8,700 um². The free area leaves more tracks for the
-reference bus.
+The core is sized from the synthesized netlist. The standard cells take
+5,301.8 um² once every flop is counted as the scan flop that replaces it, and
+the five macros 6,423.9 um², so a start utilization of 52% asks for a core of
+22,549.5 um². At 1.5:1 that is 122.6 um tall, which rounds up to 455 rows of
+0.27 um (122.850 um), and 1.5 times that rounds up to 3,413 sites of 0.054 um
+(184.302 um). The core is therefore 184.302 x 122.850 um (22,641.5 um², 51.8%
+at the floorplan), and with the 2.16 um margin for the ring of pins the die is
+188.622 x 127.170 um (23,987.1 um²). The floorplan script derives all of this
+from the netlist, so the outline follows the cells if synthesis changes.
+
+The height rules out a column of macros on the east edge, because CA (84.0 um)
+cannot share 122.85 um with PB (46.8 um) or CB (42.0 um) once the halos are
+added. Two 64x256 macros still stack (93.6 um), so LB0 and LB1 keep the west
+column. The other three are placed from the data flow:
+
+- PB's read-modify-write loop is local to it. A word is read, the new line's
+  pre-deblocking samples are shifted in and the word is written back, and
+  only the two centre samples of a beat travel on to the lanes (20 bits). PB
+  therefore stands next to the input, on the south edge just east of LB1,
+  with its pins facing LB1's across a 12.96 um channel. Both macros' read
+  registers and write data sit in that channel, next to the input interface
+  in the west gap.
+- CA and CB feed only the coefficient word register, which stands on the
+  lanes' centre line, and are written once per coefficient packet. CA stands
+  on the east edge, pins facing west, with the top of its read data pins on
+  the core's centre line (its read data occupy the lowest 36.6 um of its
+  edge). CB stands 12.96 um west of CA, mirrored so that its pins face CA,
+  centred on the centre line. The channel between them holds both read
+  registers.
+- The output pins sit on the east edge above CA, within 14 um of the core's
+  top, about 40 um from the output skid buffer at the lanes' east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - position (lower left, um)
+     - orientation
+     - pins face
+   * - LB0 (``u_lb0``)
+     - 2.160, 78.192
+     - MY
+     - east, read data at the bottom
+   * - LB1 (``u_lb1``)
+     - 2.160, 2.184
+     - R180
+     - east, read data at the top
+   * - PB (``u_pb``)
+     - 52.690, 2.160
+     - R0
+     - west, towards LB1
+   * - CA (``u_coef_a``)
+     - 169.742, 27.024
+     - R0
+     - west, read data ending on the centre line
+   * - CB (``u_coef_b``)
+     - 148.422, 42.624
+     - MY
+     - east, towards CA
+
+place_macro puts every macro's pins on the M4 tracks, which moves a macro by
+up to one track pitch (0.048 um) from the position that the script asks for.
 
 .. list-table::
    :header-rows: 1
@@ -537,23 +592,39 @@ reference bus.
    * - zone
      - contents
    * - west column
-     - LB0 at the north-west corner and LB1 at the south-west corner, mirrored
-       so their pins face east; between them the input interface, both
-       reference stages and their port buffers
-   * - middle
-     - window, classifier, fixed filters, lanes and the coefficient register
-   * - east column
-     - PB at the north-east corner and CA at the south-east corner, pins
-       facing west; CB west of CA facing it across a 13 um channel for the
-       read path; the output pins between PB and CA
+     - LB0 in the north-west corner and LB1 in the south-west corner. Between
+       them (24.9 um between the halos) the input interface, both reference
+       stages and their port buffers
+   * - south-west channel
+     - LB1's and PB's read registers and write data, between LB1 and PB
+   * - filter front
+     - window, classifier, fixed filters and CTU control, north of PB and
+       east of LB0
+   * - lanes
+     - lane 0 and lane 1 either side of the centre line, with the
+       coefficient word register on it
+   * - east edge
+     - CB and CA with the read registers between them, the input parser's
+       coefficient word, the output skid buffer and the output pins above CA
 
 Every macro has a 2.16 um halo with a placement blockage and no rows. The
 reference bus enters on the north edge and leaves on the south edge on M5 and
 M7, in bit order from west to east (valid, then data bit 0 to 511) at the same
 x on both edges, between x = 2.2 and 34.9 um, so its wires run straight down
 over LB0 and LB1, which block only M1 to M4. Samples enter on the west edge
-and leave on the east edge, and ``core_clk`` enters at the north edge's
-centre. Signals route on M2 to M7.
+between LB1 and LB0 and leave on the east edge above CA, and ``core_clk``
+enters at the north edge's centre. Signals route on M2 to M7.
+
+Four arrangements were taken to global route before this one was chosen
+(run record "Floorplan candidates"): PB on the south edge facing LB1 (chosen), the same on
+the north edge facing LB0, PB on the south edge facing east with a channel for
+LB1's pins, and the chosen one with CA in the south-east corner. All four
+reached global route with setup met. The chosen one had the shortest wires
+and met setup already after placement repair, where PB facing east was 40.5 ps
+short. Rotating a
+macro was not tried, because its M4 pins would then run across M4's
+preferred direction, and the macros' M4 supply rails would no longer meet the
+M5 straps.
 
 Power grid
 ----------

@@ -55,17 +55,6 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_area / $core_aspect)}]
 
-# The east edge holds PB over CA, with the output pins between them
-set east_pins [llength [concat [get_ports pix_out_*] [get_ports scan_out*]]]
-set pin_pitch [expr {$side_pin_tracks * [microns [[[$db getTech] findLayer M4] getPitch]]}]
-set east_height [expr {[microns [[$pb getMaster] getHeight]] + [microns [[$ca getMaster] getHeight]] + 2 * $macro_halo + $east_pins * $pin_pitch}]
-set short_core_height $core_height
-# The outline keeps its aspect: where the east column needs more height, the core grows in both
-# directions and the utilization falls below the start value
-if {$core_height < $east_height} {
-  set core_height $east_height
-}
-
 set site_um [microns [$site getWidth]]
 set row_um [microns [$site getHeight]]
 set rows [expr {int(ceil($core_height / $row_um))}]
@@ -74,7 +63,7 @@ set sites [expr {int(ceil($core_aspect * $core_height / $site_um))}]
 set core_width [expr {$sites * $site_um}]
 
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" $cell_area $macro_area $core_area [expr {100 * $core_utilization}]]
-puts [format "Outline: %.1f um tall for %.1f:1, %.1f um for the east column" $short_core_height $core_aspect $east_height]
+puts [format "Outline: %.1f um tall for %.1f:1" [expr {sqrt($core_area / $core_aspect)}] $core_aspect]
 puts [format "Outline: core %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" $core_width $core_height $rows $sites [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
@@ -86,12 +75,13 @@ source $platform/openRoad/make_tracks.tcl
 
 # Macros
 # The line buffers are mirrored so their pins face east, LB1 upside down as well, so that
-# both read data edges face the centre line. PB and CA face west, and CB faces CA.
+# both read data edges face the centre line.
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
 
 # place_macro moves a macro so that its pins sit on the M4 tracks; one that then overhangs
 # the core is stepped back inside by whole track pitches, which keeps its pins on track.
@@ -117,18 +107,31 @@ proc macro_size {inst} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-lassign [macro_size $lb0] width height
-place_inside $lb0 $core_left [expr {$core_top - $height}] MY
-lassign [macro_size $lb1] width height
+lassign [macro_size $lb0] lb_width lb_height
+place_inside $lb0 $core_left [expr {$core_top - $lb_height}] MY
 place_inside $lb1 $core_left $core_bottom R180
-lassign [macro_size $pb] width height
-place_inside $pb [expr {$core_right - $width}] [expr {$core_top - $height}] R0
+
+# PB on the south edge beside LB1, its pins facing LB1's across a channel that holds both
+# macros' read registers and write data, next to the input
+lassign [macro_size $pb] pb_width pb_height
+set pb_left [expr {$core_left + $lb_width + 2 * $macro_halo + $pb_channel}]
+place_inside $pb $pb_left $core_bottom R0
+
+# CA on the east edge with its read data pins just below the centre line, CB west of it
+# facing it across the channel that holds both read registers
 lassign [macro_size $ca] ca_width ca_height
-place_inside $ca [expr {$core_right - $ca_width}] $core_bottom MX
+set ca_read_pins 0.0
+foreach mterm [[$ca getMaster] getMTerms] {
+  if {[string match rd_out* [$mterm getName]]} {
+    set ca_read_pins [expr {max($ca_read_pins, [microns [[$mterm getBBox] yMax]])}]
+  }
+}
+set ca_bottom [expr {$core_middle - $ca_read_pins}]
+place_inside $ca [expr {$core_right - $ca_width}] $ca_bottom R0
 set ca_box [$ca getBBox]
-lassign [macro_size $cb] width height
-set cb_left [expr {[microns [$ca_box xMin]] - $coef_channel - $width}]
-place_inside $cb $cb_left [expr {[microns [$ca_box yMax]] - $height}] R180
+lassign [macro_size $cb] cb_width cb_height
+set cb_left [expr {[microns [$ca_box xMin]] - $coef_channel - $cb_width}]
+place_inside $cb $cb_left [expr {$core_middle - $cb_height / 2}] MY
 
 # Keep-outs
 set halo [expr {round($macro_halo * $dbu)}]

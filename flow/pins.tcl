@@ -70,12 +70,11 @@ set west [concat [get_ports pix_in_*] [get_ports core_rst_n] [get_ports scan_en]
 set_io_pin_constraint -pin_names [lmap port $west { get_name $port }] \
   -region [format "left:%.3f-%.3f" [expr {$lb1_top + $macro_halo}] [expr {$lb0_bottom - $macro_halo}]]
 
-# Output stream and scan outputs on the east edge, between CA and PB
+# Output stream and scan outputs on the east edge, north of CA
 lassign [macro_box fakeram_256x128 *u_coef_a*] - - - ca_top
-lassign [macro_box fakeram7_64x256 *u_pb*] - pb_bottom
 set east [concat [get_ports pix_out_*] [get_ports scan_out*]]
 set_io_pin_constraint -pin_names [lmap port $east { get_name $port }] \
-  -region [format "right:%.3f-%.3f" [expr {$ca_top + $macro_halo}] [expr {$pb_bottom - $macro_halo}]]
+  -region [format "right:%.3f-%.3f" [expr {$ca_top + $macro_halo}] [expr {$die_top - $macro_halo}]]
 
 place_pins -hor_layers $side_layers_horizontal -ver_layers $side_layers_vertical \
   -min_distance $side_pin_tracks -min_distance_in_tracks

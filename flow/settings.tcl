@@ -8,6 +8,8 @@ set die_margin 2.16
 set macro_halo 2.16
 # CB stands this far west of CA, leaving room for both macros' read registers and their pin wires
 set coef_channel 12.96
+# Channel between LB1 and PB, outside both halos, for both macros' read registers and write data
+set pb_channel 12.96
 set tap_distance 25
 
 # Pins
@@ -22,3 +24,4 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*}
+

@@ -71,8 +71,8 @@ puts [format "Utilization: %.1f%% of %.0f um2 from cells and macros, %.1f%% with
 if {$fill_area > 0} {
   puts [format "Fill: %.1f%% of the core in decap and filler cells, left out of the figures here" [expr {100 * $fill_area / $core_area}]]
 }
-if {$stage eq "floorplan" && $utilization > $target + 2.0} {
-  miss [format "utilization %.1f%% is over %.0f%% + 2 at the floorplan" $utilization $target]
+if {$stage eq "floorplan" && abs($utilization - $target) > 1.0} {
+  miss [format "utilization %.1f%% is outside %.0f%% +- 1 at the floorplan" $utilization $target]
 }
 
 # Outline
@@ -121,8 +121,8 @@ set macros {}
 foreach {label master pattern corner facing} {
   LB0 fakeram7_64x256 *u_lb0* north-west east
   LB1 fakeram7_64x256 *u_lb1* south-west east
-  PB  fakeram7_64x256 *u_pb*  north-east west
-  CA  fakeram_256x128 *u_coef_a* south-east west
+  PB  fakeram7_64x256 *u_pb*  south west
+  CA  fakeram_256x128 *u_coef_a* east west
   CB  fakeram7_256x32 *u_coef_b* {} east
 } {
   set inst [find_macro $master $pattern]
@@ -137,14 +137,13 @@ foreach {label master pattern corner facing} {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     miss "$label is [$inst getPlacementStatus], not fixed"
   }
-  set vertical [lindex [split $corner -] 0]
-  set horizontal [lindex [split $corner -] 1]
+  set sides [split $corner -]
   if {$left < $core_left - $tolerance || $bottom < $core_bottom - $tolerance || $right > $core_right + $tolerance || $top > $core_top + $tolerance} {
     miss "$label overhangs the core"
   }
-  if {($vertical eq "north" && ![flush $top $core_top]) || ($vertical eq "south" && ![flush $bottom $core_bottom]) ||
-      ($horizontal eq "west" && ![flush $left $core_left]) || ($horizontal eq "east" && ![flush $right $core_right])} {
-    miss "$label is not in the core's $corner corner"
+  if {("north" in $sides && ![flush $top $core_top]) || ("south" in $sides && ![flush $bottom $core_bottom]) ||
+      ("west" in $sides && ![flush $left $core_left]) || ("east" in $sides && ![flush $right $core_right])} {
+    miss "$label is not flush with the core's $corner edge"
   }
 }
 
@@ -155,6 +154,16 @@ if {[dict exists $macros CA] && [dict exists $macros CB]} {
   puts [format "Macro CB: %.2f um channel to CA" $channel]
   if {$channel < 2 * $macro_halo || $cb_top < $ca_bottom || $cb_bottom > $ca_top} {
     miss "CB does not face CA across a channel of at least two halos"
+  }
+}
+
+if {[dict exists $macros LB1] && [dict exists $macros PB]} {
+  lassign [box_um [[dict get $macros LB1] getBBox]] lb1_left lb1_bottom lb1_right lb1_top
+  lassign [box_um [[dict get $macros PB] getBBox]] pb_left pb_bottom pb_right pb_top
+  set channel [expr {$pb_left - $lb1_right}]
+  puts [format "Macro PB: %.2f um channel to LB1" $channel]
+  if {abs($channel - ($pb_channel + 2 * $macro_halo)) > $pitch + $tolerance} {
+    miss [format "PB does not face LB1 across a channel of %.2f um and two halos" $pb_channel]
   }
 }
 
@@ -276,11 +285,11 @@ proc side_pins {patterns} {
   return $names
 }
 
-if {[dict exists $macros LB0] && [dict exists $macros LB1] && [dict exists $macros PB] && [dict exists $macros CA]} {
+if {[dict exists $macros LB0] && [dict exists $macros LB1] && [dict exists $macros CA]} {
   set west_low [lindex [box_um [[dict get $macros LB1] getBBox]] 3]
   set west_high [lindex [box_um [[dict get $macros LB0] getBBox]] 1]
   set east_low [lindex [box_um [[dict get $macros CA] getBBox]] 3]
-  set east_high [lindex [box_um [[dict get $macros PB] getBBox]] 1]
+  set east_high $die_top
   foreach {edge low high patterns} [list \
     west $west_low $west_high {pix_in_* core_rst_n scan_en scan_in*} \
     east $east_low $east_high {pix_out_* scan_out*}] {
