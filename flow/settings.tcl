@@ -25,3 +25,6 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*}
 
+# Timing repair
+# Hold added to the reference inputs at the repair steps, over the hold margin
+set reference_hold_target 15
