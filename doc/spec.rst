@@ -651,12 +651,16 @@ Scan
 Every flop is an SDFH scan flop. The 16 chains of 503 to 506 flops are
 stitched by location after the first global placement, from ``scan_in[i]`` on
 the west edge to ``scan_out[i]`` on the east edge. The two synchronizer flops
-lead chain 4, first stage first, so no chain ends on the synchronizer.
+lead whichever chain starts nearest them (chain 11 in the frozen layout),
+first stage first, so no chain ends on the synchronizer.
 ``scan_en`` is buffered as a tree.
 
 RTL freeze
 ----------
 
-The RTL, the outline (die 212.544 x 143.100 um, core 208.224 x 138.780 um)
-and the pin placement are frozen from commit 3ed68cb on. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen from commit 3ed68cb on, and has not changed since. The
+outline (die 188.622 x 127.170 um, core 184.302 x 122.850 um, 51.8% at the
+floorplan) and the pin placement are frozen from commit 2944970 on. They
+replace the first frozen outline (die 212.544 x 143.100 um), whose core was
+1.5:1 but only 40.6% full, because its east column stacked PB over CA. A later
+RTL change needs a reason from a report, a review or a failing test.

@@ -268,6 +268,40 @@ and the hold margin at global route), which the outcome column gives.
      - 0
      - \-
      - SIGNOFF PASS, recorded in runs/signoff.csv
+   * - F1 to F4
+     - 1950442
+     - global route, 52% core
+     - +13.8 to +23.9
+     - 0.0
+     - +15.0
+     - 0
+     - \-
+     - 12,405 to 12,425
+     - four macro arrangements on the 184.3 x 122.9 um core; F1 (PB facing
+       LB1 on the south edge) chosen, see the record of the floorplan
+       candidates
+   * - R18
+     - 2944970
+     - final, 52% core
+     - +19.9
+     - 0.0
+     - -2.1
+     - 0
+     - 0
+     - \-
+     - sign-off timing: +26.0 ps setup, hold -2.6 ps at FF on
+       ``ref_in_data[3]``, see the record of the hold margin
+   * - R19
+     - 43ff9d4
+     - final, 52% core
+     - +27.1
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 12,518
+     - 15 ps hold target on the reference inputs at the repair steps. Sign-off
+       layout checks (L1): all pass, +38.0 ps setup, +6.8 ps hold at FF
 
 How the figures were taken
 --------------------------
