@@ -37,7 +37,9 @@ set pb [find_macro fakeram7_64x256 *u_pb*]
 set ca [find_macro fakeram_256x128 *u_coef_a*]
 set cb [find_macro fakeram7_256x32 *u_coef_b*]
 
-# Outline from the netlist
+# Outline
+# The core is frozen at the rows and sites in the settings. The netlist's own figure at the start
+# utilization is printed beside it; the floorplan check holds the frozen core to 52% +- 1.
 # Each flop is counted at the size of the scan flop that replaces it below.
 set cell_area 0.0
 set macro_area 0.0
@@ -53,18 +55,20 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-
 set site_um [microns [$site getWidth]]
 set row_um [microns [$site getHeight]]
-set rows [expr {int(ceil($core_height / $row_um))}]
+set derived_rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_um))}]
+set derived_sites [expr {int(ceil($core_aspect * $derived_rows * $row_um / $site_um))}]
+
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_um}]
-set sites [expr {int(ceil($core_aspect * $core_height / $site_um))}]
 set core_width [expr {$sites * $site_um}]
 
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" $cell_area $macro_area $core_area [expr {100 * $core_utilization}]]
-puts [format "Outline: %.1f um tall for %.1f:1" [expr {sqrt($core_area / $core_aspect)}] $core_aspect]
-puts [format "Outline: core %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" $core_width $core_height $rows $sites [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%, %d rows of %d sites" \
+  $cell_area $macro_area $core_area [expr {100 * $core_utilization}] $derived_rows $derived_sites]
+puts [format "Outline: frozen core %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" \
+  $core_width $core_height $rows $sites [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]

@@ -4,10 +4,15 @@
 set site_name asap7sc7p5t
 set core_utilization 0.52
 set core_aspect 1.5
+# Core frozen at RTL freeze: 5,301.8 um2 of cells and 6,423.9 um2 of macros at 52% and 1.5:1
+set core_rows 455
+set core_sites 3413
 set die_margin 2.16
 set macro_halo 2.16
-# CB stands this far west of CA, leaving room for both macros' read registers and their pin wires
-set coef_channel 12.96
+# CB stands this far west of CA, leaving room for both macros' read registers and their pin wires.
+# At 12.96 um one VDD strap of M5 overlapped CB's rails by 0.042 um and took no via; 0.324 um more
+# puts two straps of each supply across them.
+set coef_channel 13.284
 # Channel between LB1 and PB, outside both halos, for both macros' read registers and write data
 set pb_channel 12.96
 set tap_distance 25
