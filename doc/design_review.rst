@@ -9,9 +9,10 @@ budgets and reported only the faults they could show with a failing case
 (rows R1 to R13). The plan was fixed, and the Likasi-ALF specification
 carries the fixes. A second review then read the fixed plan against the
 requirements for cases the first had missed (rows S1 to S5), and nothing was
-run in it. The last column names
-the testbench runs, sign-off checks and run records that cover each case, and
-says how they came out.
+run in it. A third review, by a reader who had not written it, worked concrete
+cases through the floorplan at 52% utilization (rows N1 to N6) on its first
+build, before sign-off. The last column names the testbench runs, sign-off
+checks and run records that cover each case, and says how they came out.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +205,67 @@ says how they came out.
      - Model self-checks, and the runs that cross line 124: ``workload``,
        ``stall``, ``h128`` and ``ctuwin``. All pass
 
+   * - N1
+     - The floorplan script sized the core from the netlist on every build,
+       so the outline was not frozen. With 5.6 um² less cell area (about 16
+       scan flops) the core becomes 183.870 x 122.580 um and every macro and
+       pin moves. With 149.9 um² more the die is 24,291.9 um², over the
+       die-area goal of 24,200 um².
+     - minor
+     - The core is frozen in the flow's settings at 455 rows of 3,413 sites.
+       The script still prints the size that the netlist asks for, and the
+       floorplan check holds the frozen core to 52% +- 1 of the netlist's
+       area.
+     - Floorplan check on every CI run and in ``make signoff``; die area
+       goal in the sign-off run (run S3)
+   * - N2
+     - The specification's freeze section and the README still gave the first
+       outline (die 212.544 x 143.100 um at 40.6%).
+     - minor
+     - Both restated with the new outline and its commit.
+     - Read in the specification (RTL freeze) and README
+   * - N3
+     - Five bits of the coefficient word register lie 64 to 66 um from their
+       farthest load, over the plan's 60 um. The register spreads over the
+       lanes (y 10 to 100 um), and the two lanes interleave rather than lie
+       north and south of the centre line.
+     - note
+     - No layout change, since the 60 um rule stands for the one-period
+       budget from the register to L2, which these paths meet with at least
+       86 ps to spare. The specification's zone table now says where the
+       lanes and the register are.
+     - Sign-off setup at SS (run S3)
+   * - N4
+     - One M5 strap of ``VDD`` overlapped CB's rails by 0.042 um and took no
+       via (55 warnings at the floorplan), so CB hung on one strap of each
+       supply and was the worst point of the reader's IR runs: 1.51% with the
+       stated macro power and 2.1% with twice that, against 3%.
+     - note
+     - CB moved 0.324 um west (a 13.284 um channel to CA), so that two
+       straps of each supply cross its rails with vias; the floorplan
+       now prints no missing via.
+     - Sign-off grid and IR checks (run S3)
+   * - N5
+     - The floorplan section described a placement that the build does not
+       have: the input skid buffer lies about 70 um from the west pins, not
+       beside them, the output skid buffer about 45 um from the east pins,
+       CA's position in the table was one track off, the two channels were
+       measured differently, and 262 of the 513 ``ref_in`` wires leave their
+       pin's track over LB0 rather than run straight down.
+     - note
+     - The floorplan section now states what the placer does and how each
+       channel is measured. The port paths keep at least 135 ps of setup
+       slack, so the input interface was not fenced at the west edge.
+     - Sign-off port budgets and setup (run S3)
+   * - N6
+     - The flow's final report showed 69.7 ps of slew at one clock gate's
+       clock pin at SS, in the pocket east of PB, against the plan's 60 ps.
+     - note
+     - The 60 ps limit is the sign-off's, at the typical corner, where the
+       worst clock pin had 36.2 ps. The layout after N4 shows 51.1 ps at SS
+       in the flow's report.
+     - Sign-off clocks check (run S3)
+
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,
 the macro word widths and coefficient addresses, the 23-bit signed filter
@@ -211,3 +273,12 @@ sum, the band and class ranges, the alignment of blocks and CTU columns with
 beat pairs, the skid-buffer depths, the macro areas and the 209 × 139 um core
 at 52% utilization, pin and track counts on every edge, the port-path and L2
 budgets, and the throughput of about 1999.9 samples per kilocycle.
+
+The floorplan reader found sound: the outline arithmetic (455 rows of 3,413
+sites, 51.8% and 1.500:1, 212.9 um² under the die-area goal), every macro
+inside the core with all 1,905 macro pins on M4 tracks, the LB1 to PB channel
+(632 flops at 56% density) and the CB to CA channel, the reference bus's
+share of the M5 and M7 tracks over the west column (47 to 52% and 28 to 34%)
+and in the west gap, the port budgets at every edge, the ``pipe_en`` paths,
+the pin sides and layers, and the power grid. The west gap is the densest
+region, at 76%.

@@ -501,7 +501,7 @@ the registers.
      - how it is met
    * - ``pix_in_*`` and ``pix_out_ready`` to a register
      - 888.9 - 355 - 27 - setup, about 490 ps
-     - input registers next to the west pins; ``pipe_en`` takes the input
+     - input skid buffer in the filter front; ``pipe_en`` takes the input
        skid buffer's occupancy, not the pins
    * - register to ``pix_*`` outputs
      - about 500 ps
@@ -541,19 +541,21 @@ column. The other three are placed from the data flow:
 - PB's read-modify-write loop is local to it. A word is read, the new line's
   pre-deblocking samples are shifted in and the word is written back, and
   only the two centre samples of a beat travel on to the lanes (20 bits). PB
-  therefore stands next to the input, on the south edge just east of LB1,
-  with its pins facing LB1's across a 12.96 um channel. Both macros' read
-  registers and write data sit in that channel, next to the input interface
-  in the west gap.
+  therefore stands near the input, on the south edge just east of LB1,
+  with its pins facing LB1's across a channel of 12.96 um between the two
+  halos (17.28 um from macro to macro). Both macros' read registers and
+  write data sit in that channel.
 - CA and CB feed only the coefficient word register, which stands on the
   lanes' centre line, and are written once per coefficient packet. CA stands
   on the east edge, pins facing west, with the top of its read data pins on
   the core's centre line (its read data occupy the lowest 36.6 um of its
-  edge). CB stands 12.96 um west of CA, mirrored so that its pins face CA,
-  centred on the centre line. The channel between them holds both read
-  registers.
+  edge). CB stands 13.284 um west of CA (macro to macro, 8.964 um between
+  the halos), mirrored so that its pins face CA, centred on the centre line.
+  The channel between them holds both read registers. At 12.96 um one M5
+  strap of ``VDD`` would cross CB's rails too narrowly for a via, and CB
+  would hang on one strap of each supply.
 - The output pins sit on the east edge above CA, within 14 um of the core's
-  top, about 40 um from the output skid buffer at the lanes' east end.
+  top, about 45 um from the output skid buffer.
 
 .. list-table::
    :header-rows: 1
@@ -575,16 +577,20 @@ column. The other three are placed from the data flow:
      - R0
      - west, towards LB1
    * - CA (``u_coef_a``)
-     - 169.742, 27.024
+     - 169.742, 26.976
      - R0
      - west, read data ending on the centre line
    * - CB (``u_coef_b``)
-     - 148.422, 42.624
+     - 148.098, 42.624
      - MY
      - east, towards CA
 
 place_macro puts every macro's pins on the M4 tracks, which moves a macro by
 up to one track pitch (0.048 um) from the position that the script asks for.
+
+The placer arranges the logic around the macros as the table shows, for
+the layout frozen at commit 2944970 and later. Positions are for the middle
+80% of each unit's cells.
 
 .. list-table::
    :header-rows: 1
@@ -593,25 +599,37 @@ up to one track pitch (0.048 um) from the position that the script asks for.
      - contents
    * - west column
      - LB0 in the north-west corner and LB1 in the south-west corner. Between
-       them (24.9 um between the halos) the input interface, both reference
-       stages and their port buffers
+       them (24.9 um between the halos) both reference stages and their port
+       buffers
    * - south-west channel
-     - LB1's and PB's read registers and write data, between LB1 and PB
+     - LB0's, LB1's and PB's read registers and write data, between LB1 and
+       PB and up along LB0's pin edge
    * - filter front
-     - window, classifier, fixed filters and CTU control, north of PB and
-       east of LB0
+     - window (x 67 to 98 um), classifier (north of the window), the fixed
+       filters, the input skid buffer and parser (x 65 to 85 um, about 70 um
+       from the west pins) and the CTU slots, north of PB and east of LB0
    * - lanes
-     - lane 0 and lane 1 either side of the centre line, with the
-       coefficient word register on it
+     - both lanes interleaved over x 103 to 146 um and y 20 to 86 um, with
+       the coefficient word register spread among their loads
    * - east edge
-     - CB and CA with the read registers between them, the input parser's
-       coefficient word, the output skid buffer and the output pins above CA
+     - CB and CA with their read registers between them, the parser's
+       coefficient word, and the output skid buffer (x 144 to 150 um, y 91
+       to 96 um) below the output pins
+
+The plan put the input registers beside the west pins, the two lanes north
+and south of the centre line and the coefficient word register on it, at
+most 60 um from any load. The placer chose otherwise, and the budgets hold:
+the port paths keep at least 135 ps of setup slack at SS, and the farthest
+coefficient bit (66 um from its load) meets its one-period path to L2 with
+more than 80 ps to spare. No fence was added.
 
 Every macro has a 2.16 um halo with a placement blockage and no rows. The
 reference bus enters on the north edge and leaves on the south edge on M5 and
 M7, in bit order from west to east (valid, then data bit 0 to 511) at the same
-x on both edges, between x = 2.2 and 34.9 um, so its wires run straight down
-over LB0 and LB1, which block only M1 to M4. Samples enter on the west edge
+x on both edges, between x = 2.2 and 34.9 um, so its wires run north to
+south over LB0 and LB1, which block only M1 to M4. The router keeps about half
+of them on their pin's track. The rest jog to a neighbouring track over LB0,
+and 45 pins sit on tracks that a power strap covers further in. Samples enter on the west edge
 between LB1 and LB0 and leave on the east edge above CA, and ``core_clk``
 enters at the north edge's centre. Signals route on M2 to M7.
 
