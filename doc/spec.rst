@@ -589,7 +589,7 @@ place_macro puts every macro's pins on the M4 tracks, which moves a macro by
 up to one track pitch (0.048 um) from the position that the script asks for.
 
 The placer arranges the logic around the macros as the table shows, for
-the layout frozen at commit 2944970 and later. Positions are for the middle
+the layout of commit 090bdc9. Positions are for the middle
 80% of each unit's cells.
 
 .. list-table::
@@ -678,7 +678,12 @@ RTL freeze
 
 The RTL is frozen from commit 3ed68cb on, and has not changed since. The
 outline (die 188.622 x 127.170 um, core 184.302 x 122.850 um, 51.8% at the
-floorplan) and the pin placement are frozen from commit 2944970 on. They
-replace the first frozen outline (die 212.544 x 143.100 um), whose core was
-1.5:1 but only 40.6% full, because its east column stacked PB over CA. A later
-RTL change needs a reason from a report, a review or a failing test.
+floorplan) is frozen from commit 2944970 on, and the flow's settings hold it
+as 455 rows of 3,413 sites from commit 090bdc9 on. It replaces the first
+frozen outline (die 212.544 x 143.100 um), whose core was 1.5:1 but only
+40.6% full, because its east column stacked PB over CA. The reference bus and
+``core_clk`` pins are placed by the pin script at fixed positions. The other
+side pins stay within their ranges (west between the halos of LB1 and LB0,
+east above CA's halo), in the order that the pin placer gives them after the
+first placement. A later RTL change needs a reason from a report, a review
+or a failing test.
