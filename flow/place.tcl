@@ -20,6 +20,18 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 source flow/port_buffers.tcl
+
+# Port buffers are kept from here on, since timing repair may otherwise take one out and hang
+# the logic on the pin itself (seen on pix_out_ready). The clock's is the tree's.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "core_clk"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 repair_design
 
 detailed_placement
