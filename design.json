@@ -54,7 +54,8 @@
       "+test=short2 +seed=1",
       "+test=midwrite +seed=1",
       "+test=packets +seed=1",
-      "+test=holds"
+      "+test=holds",
+      "+test=meet +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -171,6 +171,10 @@ Both streams use valid and ready:
 - ``pix_in_ready`` is also low in every cycle of the internal reset, and from
   the cycle after a stripe's last beat is taken until the stripe's drain ends.
 
+The bench checks both bounds on ``pix_in_ready`` in every run, and the stall
+runs also measure the lag after every fall of ``pix_out_ready`` (Testbench,
+Stall test).
+
 With ``pix_out_ready`` held high the block takes one sample beat per cycle,
 which is two samples per cycle. Each configuration beat costs one cycle, and
 the drain after each stripe costs at least five lines (640 cycles).
@@ -365,13 +369,56 @@ before line 128, then lines 128 to 151. The block returns 152 × 124 beats.
 Where requests meet
 -------------------
 
+Two requests meet when they reach the same state or the same memory while the
+stream runs. The table gives the outcome of each such meeting and the bench
+runs that check it. Every run compares each output beat bit for bit with the
+reference model's expected file, so a changed outcome fails it. The sections
+below give the exact rules with examples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+     - checked by
+   * - two packets that write the same state
+     - the later one in the stream holds
+     - ``meet``
+   * - a configuration beat inside a line
+     - it applies between the sample beats around it and costs one cycle
+     - ``meet``, ``midwrite``, ``packets``, ``workload``
+   * - a coefficient write and the blocks that read that word
+     - a block whose read comes before the write keeps the old word, and
+       both beats of a block use the same word
+     - ``meet``
+   * - CTU control and the CTU row switch
+     - the slot follows the line of the last sample beat taken, and a sample
+       takes the slot as it stood when its input beat was taken
+     - ``meet``, ``ctuwin``
+   * - a hold between the read and the write-back of a line buffer word
+     - no effect on the output
+     - ``holds``, ``stall``, ``workload``
+   * - a reset inside a packet
+     - the packet is dropped and its remaining beats are discarded, while
+       words written before the reset are kept
+     - ``meet``
+   * - a reset inside a line
+     - the stripe and its outputs not yet taken are dropped, and the input
+       discards beats until a first flag
+     - ``reset``
+   * - a packet or a stripe's first beat offered during the drain
+     - it waits at the input and applies to the next stripe only
+     - ``short2``, ``midwrite``, ``packets``, ``meet``
+
 Packets of one kind
 ^^^^^^^^^^^^^^^^^^^
 
 Two packets that write the same state take effect in stream order, and the
 later one wins. For example, two stripe headers sent before a stripe leave the
 second in force, and two coefficient packets to the same set and class leave
-the second word.
+the second word. The ``meet`` run sends two headers before its second stripe,
+rewrites two coefficient words that its first stripe is reading, and sends two
+CTU controls into the same slot while row 0 still reads it.
 
 Configuration beats inside lines
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -381,49 +428,109 @@ pipeline holds for one cycle while the parser takes it, and the packet applies
 in stream order, after the sample beats before it and before those after it.
 For example, a coefficient packet placed between beats 63 and 64 of line 12
 costs five cycles, and a stripe header in the middle of line 20 is stored but
-changes nothing until the next stripe's first beat.
+changes nothing until the next stripe's first beat. The ``workload`` run shows
+the cost (its one configuration beat inside the stripe takes its input rate to
+1999 samples per kilocycle). The ``midwrite`` and ``packets`` runs each place
+a header in the middle of a line of their first stripe, and both fail when
+the header is applied at once.
 
-CTU control timing
-^^^^^^^^^^^^^^^^^^
+CTU control and the row switch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+A CTU control packet is written into a slot chosen by the line ``r`` of the
+last sample beat taken before it, and every sample takes its enable and set
+from its slot as it stood when its own input beat was taken. Both rules work
+beat by beat, so a packet one beat earlier or later can change the outcome.
 The legal window for the control of CTU row n is after the last beat of line
 128n-124 and before the first beat of line 128n. The control of row 0 is sent
 before the stripe's first beat. A packet in the window lands in the slot of
 row n after every beat of row n-2, which shares that slot, has been taken.
 
-An early packet for row n, parsed after the first beat of line 128n-128 but
-before the end of line 128n-124, overwrites the slot that row n-2 still reads.
-For example, the control of row 2 parsed after the last beat of line 129 is
-written into slot 0 at once, and the beats of lines 130 to 132 then give
-centre rows 125 to 127 of row 0 the enables and sets of row 2. A packet
-parsed before line 128n-128 lands in the slot of row n-1 and replaces that
-row's control. A late packet, parsed after the first beat of line 128n, lands
-in the slot of row n+1, and row n keeps the control of row n-2. If it comes
-before the end of line 128n+4, it also changes the control of the last centre
-rows of row n-1.
+.. list-table:: Control meant for CTU row n
+   :header-rows: 1
+
+   * - packet parsed
+     - slot written
+     - samples that take it
+   * - after the last beat of line 128n-124, before the first beat of line
+       128n
+     - row n
+     - all of row n and nothing else
+   * - after the first beat of line 128n-128, before the last beat of line
+       128n-124
+     - row n, still read by row n-2
+     - row n, and the samples of row n-2 whose input beats follow the packet
+   * - after the first beat of line 128n-256, before the first beat of line
+       128n-128
+     - row n-1
+     - row n-1 unless a later packet replaces it, and the samples of row n-3
+       whose input beats follow the packet
+   * - after the first beat of line 128n
+     - row n+1, still read by row n-1
+     - the samples of row n-1 whose input beats follow it, up to line
+       128n+4, while row n keeps the control of row n-2
+
+For example, the ``meet`` run (``H`` = 136, ``off`` = 64) sends the control
+of row 1 just before the first beat of line 128, and row 1 (centre rows 128 to
+135) takes it. It sends a second control just after that beat, which lands in
+slot 0 and gives centre rows 123 to 127 of row 0 its enables and sets. A third
+control, just before beat 125 of line 132, changes only the last output beat
+of centre row 127. The generator of the case checks that moving any of these
+packets by one beat changes the expected output. The ``meet`` run also fails
+when the slot follows the line of the last beat of a line rather than of the
+last beat taken (``ctu_slot_by_line_end``), which no other run catches. The
+``ctuwin`` run sends its controls at both ends of the window (just after line
+4 and just before line 256). It fails, as ``meet`` does, when the slot follows
+the line of the next beat rather than of the last beat taken
+(``ctu_slot_by_next_beat``).
 
 Coefficient writes and samples in flight
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A sample reads its word when its block reaches the coefficient read, a fixed
-number of beats after its input beat. A write changes the word when its last
-beat is parsed. A sample whose read comes before that gets the old word, and
-one whose read comes after gets the new word, even if its input beat was taken
-before the packet. In output order, the samples of that set and class switch
-from the old word to the new once, somewhere among the samples in flight when
-the packet was parsed.
+The samples of a block (two beats, four columns of one centre row) read the
+coefficient store once, at the pipe step that takes the tenth beat after the
+block's first beat into the pipeline. For block a of centre row c the first
+beat is beat 2a+2 of line c+5. A write takes place when the packet's fifth
+beat is parsed, which is after every sample beat before the packet has entered
+the pipeline and before any beat after it has. We count the sample beats of
+the stripe in stream order, and the drain beats after them, but not the
+configuration beats. A packet placed just before sample beat X then gives the
+new word to every block whose first beat is X-10 or later, and leaves the old
+word to every block whose first beat is X-11 or earlier. Both beats of a block
+always use the same word, and a block whose read was issued just before the
+write keeps the old word, although that word is still on its way to the lanes
+when the write takes place.
 
-The switch point depends on the pipeline depth, so the host writes in
-mid-stripe only to a set that no CTU in flight uses. In practice this is a set
-that no enabled CTU of the current centre row's CTU row, or of the row before
-it, names. For example, if row 0 uses sets 0 and 1 and row 1 uses sets 2 and
-3, the host can load set 4 for row 2 at any point before line 256. If it
-rewrote set 3 in the middle of line 140 instead, the CTUs of set 3 would
-filter part of centre row 135 with the old word and the rest with the new
-one.
+For example, the ``meet`` run rewrites a word of set 0 just before beat 24 of
+line 40. Block 5 of centre row 35 (first beat 12, columns 24 to 27) keeps the
+old word, and block 6 (first beat 14) and every later block that reads the
+word get the new one. A second rewrite just before beat 25 of line 70 leaves
+the old word to block 6 of centre row 65 (first beat 14) and gives the new one
+from block 7 (first beat 16) on. The generator of the case checks that a read
+one beat earlier or later in the pipeline would change the expected output,
+so the run pins the rule to the beat.
 
-A write between stripes is used by the whole next stripe and by none of the
-previous one.
+The rule depends on the pipeline depth, so the host writes in mid-stripe only
+to a set that no CTU in flight uses. In practice this is a set that no enabled
+CTU of the current centre row's CTU row, or of the row before it, names. For
+example, if row 0 uses sets 0 and 1 and row 1 uses sets 2 and 3, the host can
+load set 4 for row 2 at any point before line 256. A write between stripes is
+used by the whole next stripe and by none of the previous one.
+
+Line buffer words across a hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each line buffer word holds four columns of the stored lines. Word a is read
+when beat 2a enters the pipeline and written back, with the new line shifted
+in, when beat 2a+3 enters it, so the word is open across three pipe steps. A
+hold at any point in between (``pix_out_ready`` low, or a configuration beat)
+leaves the output as it would be without the hold. The macros see no access in
+a held cycle, and the word read stays in the pipeline's own registers until it
+is written back. The ``holds`` run places a one-cycle hold at every phase of
+this sequence, and the ``stall`` runs add random holds of up to 48 cycles. Two
+planted faults that break the hold of a word read (``r1_linebuf_read_on_step``
+and ``s1_linebuf_half_late``) each pass ``h128``, whose stripe has no hold,
+and fail ``workload``, whose stripe has one, as well as ``holds``.
 
 New stripe and the drain
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -431,12 +538,20 @@ New stripe and the drain
 After a stripe's last beat the block drains five lines of padded rows and runs
 on until the stripe's last output beat has left the pipeline. ``pix_in_ready``
 stays low from the cycle after the last beat is taken until the drain ends,
-and the next stripe's header, packets and first beat wait at the input. Every
-packet sent between stripes is therefore parsed after the last sample of the
-previous stripe has read its coefficients. For example, a coefficient write
-sent right after a stripe of ``H`` = 16 that changes a word used by that stripe
-and the next leaves the first stripe with the old word throughout and gives
-the second the new word throughout.
+so whatever the host offers next (the next stripe's header, its packets or its
+first beat) waits at the input. Every packet sent between stripes is therefore
+parsed after the last block of the previous stripe has read its coefficients.
+For example, a coefficient write sent right after a stripe of ``H`` = 16 that
+changes a word used by that stripe and the next leaves the first stripe with
+the old word throughout and gives the second the new word throughout.
+
+The ``short2`` run does exactly this, and its generator checks that the write
+changes the output of both stripes. The bench counts the cycles in which a
+beat was offered during a drain and not taken (``FIGURE drain_waits``). These
+were 705 in ``short2``, 722 in ``midwrite``, 809 in ``packets`` and 1364 in
+``meet``, all with seed 1 in Verilator. In every run the bench also fails if
+``pix_in_ready`` rises while more than two output beats of the stripe are
+still to be taken.
 
 Reset and transfers
 ^^^^^^^^^^^^^^^^^^^
@@ -479,12 +594,25 @@ one has ``pix_in_side[1]`` set, which is a stripe's first beat or a packet's
 first beat. The beats of a stripe or packet cut by the reset cannot be placed.
 The host then resends the stripe header, the CTU control for row 0 and the
 stripe from line 0. The write-back drops its partial stripe and restarts
-its count at the resent stripe. Coefficient words written before the reset
-stay in the store, but a coefficient packet cut by the reset, or one whose
-fifth beat was still in the four-beat input buffer, may not have been written
-and is resent. For example, if the host still sends a few beats of the cut
-stripe and the tail of a coefficient packet after the reset, all of them are
-discarded, and the block starts again at the next stripe header.
+its count at the resent stripe.
+
+A reset inside a line drops the stripe. The ``reset`` runs reset the block 29
+times, most of them at a random beat of lines 6 to 15, and compare every
+later beat with the resent stripe. They fail when the stripe survives the
+reset and its remaining beats are taken (``s4_no_discard_after_reset``).
+
+A reset inside a coefficient packet drops the packet. A word is written only
+if the packet's fifth beat was parsed before the internal reset began, and
+words written earlier stay in the store. The host cannot tell from the ports
+whether a fifth beat accepted shortly before the reset was still in the
+four-beat input buffer, so the outcome for such a packet is not specified and
+the host resends it. For example, the ``meet`` run ends its first stream with
+a complete coefficient packet and the first three beats of another, lets the
+parser take them, and resets the block. After the reset it sends the last two
+beats of the cut packet, which are discarded, then two headers, a CTU control
+and a stripe that reads both words. The first word is the new one and the
+second the old one. The run fails when the parser's packet state survives the
+reset, which no other run catches.
 
 Reference bus
 -------------

@@ -93,3 +93,21 @@ fails = "bench:run/test=holds"
 [[fault]]
 patch = "tests/faults/s4_no_discard_after_reset.patch"
 fails = "bench:run/test=reset,seed=1"
+
+# The stall test and the meeting points of the interface notes: each stated outcome, changed in a
+# copy, fails the run that the notes name for it
+[[fault]]
+patch = "tests/faults/stall_beat_lost_on_hold.patch"
+fails = "bench:run/test=stall,seed=1"
+
+[[fault]]
+patch = "tests/faults/ctu_slot_by_line_end.patch"
+fails = "bench:run/test=meet,seed=1"
+
+[[fault]]
+patch = "tests/faults/ctu_slot_by_next_beat.patch"
+fails = "bench:run/test=ctuwin,seed=1"
+
+[[fault]]
+patch = "tests/faults/parser_survives_reset.patch"
+fails = "bench:run/test=meet,seed=1"
