@@ -160,7 +160,7 @@ check-final: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final $(run_check) scripts/check_floorplan.tcl
 
 # Sign-off: every stage to GDS and the views, the sign-off command, then our own checks
-signoff: final views
+signoff: final handoff
 	SIGNOFF_RUN="$(run_signoff)" scripts/signoff.sh
 
 # Timing, electrical and clock checks alone, on the final layout

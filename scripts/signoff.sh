@@ -4,7 +4,7 @@
 set -uo pipefail
 : "${SIGNOFF_RUN:?SIGNOFF_RUN must give the sign-off command line}"
 
-checks=(check check-final check-unknown check-scan equiv-final)
+checks=(check check-final check-unknown check-scan equiv-final stall)
 summary=()
 failed=0
 
