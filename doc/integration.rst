@@ -1,0 +1,291 @@
+Likasi-ALF integration notes
+============================
+
+Likasi-ALF is delivered as one flat hard block, ``alf_top``, in ASAP7. The
+chip places it in the luma path with the deblocking filter on its west side
+and the write-back on its east side, under the memory fabric's
+reference-fetch bus, which enters on the north edge and leaves on the south
+edge two cycles later. It has one clock, ``core_clk``, one asynchronous reset,
+``core_rst_n``, and one supply pair on M9. What the ports do is given in the
+Likasi-ALF interface notes, and the floorplan behind the pin positions in the
+Likasi-ALF specification (Floorplan).
+
+Figures marked (L) depend on the layout and change with every new one. Each
+of them is a line of the hand-off summary or a figure of a sign-off run (see
+Layout figures). The values below come from the layout of commit dc07929
+(sign-off run S3, run record "Closure on the 52% outline") and its
+``make handoff``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of the final layout into the build
+folder's ``handoff/`` (``build/alf/handoff/`` by default). Each view is read
+back by a second tool in the same target, and the target stops at the first
+check that fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - read back against
+   * - ``alf_top.gds``
+     - layout, merged from the final DEF and the kit's cell layouts
+     - the LEF: top cell, outline, and a label and pin shape on every pin
+   * - ``alf_top.lef``
+     - abstract: outline, pins, and M1 to M9 blocked over the whole outline
+     - the netlist, linked with the kit's and the macros' LEF: every pin and
+       its direction
+   * - ``alf_top.v``
+     - final netlist with the scan chains, without fill and tap cells
+     - (linked with the LEF)
+   * - ``alf_top_slow.lib``, ``alf_top_typ.lib``, ``alf_top_fast.lib``
+     - timing models at SS, TT and FF, functional mode
+     - the netlist's ports: direction, bus width, the clock pin, and a timing
+       arc on every pin but ``scan_en``
+   * - ``alf_top_slow.spef``, ``alf_top_typ.spef``, ``alf_top_fast.spef``
+     - parasitics of the final layout
+     - the netlist: design name, ports, and every net with a load annotated
+   * - ``alf_func.sdc``, ``alf_shift.sdc``
+     - the block's constraints in the functional and the scan shift mode
+     -
+   * - ``scan_chains.txt``
+     - one line a chain, from ``scan_in[i]`` through its flops in shift order
+       to ``scan_out[i]``
+     -
+   * - ``summary.txt``
+     - the figures of the table in Layout figures
+     -
+   * - ``manifest.txt``
+     - size, SHA-256 and the make step of every other file
+     -
+
+Outline and pins
+----------------
+
+The die is 188.622 x 127.170 um (23,987.1 um²) around a 1.5:1 core of
+184.302 x 122.850 um, 2.16 um inside it, as derived in the specification
+(Floorplan) (L). The abstract
+blocks every layer from M1 to M9 over the whole outline, so the top routes
+around the block and reaches it only at its pins. All signal pins sit on the
+die edge, 0.2 um deep on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - placement
+   * - north
+     - ``ref_in_valid``, ``ref_in_data[511:0]``
+     - M5 and M7
+     - west end, in the neighbours' bit order (valid westmost, then data bit
+       0 to 511 from west to east)
+   * - north
+     - ``core_clk``
+     - M7
+     - centre of the edge
+   * - south
+     - ``ref_out_valid``, ``ref_out_data[511:0]``
+     - M5 and M7
+     - every bit at the same x as its ``ref_in`` bit, so each wire runs
+       straight down
+   * - west
+     - ``pix_in_valid``, ``pix_in_ready``, ``pix_in_data[39:0]``,
+       ``pix_in_side[2:0]``, ``core_rst_n``, ``scan_en``, ``scan_in[15:0]``
+     - M4 and M6
+     - between the halos of LB1 and LB0, in the order the pin placer chose
+   * - east
+     - ``pix_out_valid``, ``pix_out_ready``, ``pix_out_data[19:0]``,
+       ``scan_out[15:0]``
+     - M4 and M6
+     - between the top of CA and the north-east corner, in the order the pin
+       placer chose
+
+The reference bus takes every second M5 track (0.096 um) and every third M7
+track (0.192 um), interleaved, so its 513 bits fill about 33 um of each edge.
+The side pins stand at least two tracks apart on their layer (0.096 um on M4,
+0.128 um on M6). The side pins are not in bit order, so the top takes each
+pin's position from the LEF.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9 only. Each is a set of vertical straps
+1.6 um wide at a 21.6 um pitch, nine of each, with each ``VSS`` strap 3.2 um
+west of a ``VDD`` strap (centres at x 4.160 to 176.960 um for ``VSS`` and
+7.360 to 180.160 um for ``VDD``), running from 2.151 um above the bottom edge
+to 2.151 um below the top edge (L). Below them the block's own grid runs M8, M7, M6 and M5
+straps down to the M1 and M2 rails and to the macros' M4 rails. The top
+connects its supply by landing its own M9 straps, or vias from the pad layer
+above, on these straps. Since the abstract blocks M9 between them, a top
+strap must coincide with a block strap wherever it crosses the outline.
+
+The block's sign-off limits static IR drop to 3% of the supply on each rail,
+measured from ideal sources on these M9 straps. Sign-off run S3 measured
+0.93% on ``VDD`` and 0.80% on ``VSS`` (L), both worst at CB, with the line buffers at 3 mW and
+the coefficient macros at 2 mW on top of their Liberty's clock energy. The chip's own drop up to the M9 straps adds to
+the block's, so the chip's budget for that path is its total limit less the
+block's 3%.
+
+Clock
+-----
+
+``core_clk`` enters on M7 at the centre of the north edge. One tree of LVT
+buffers inside the block drives every register, clock gate and macro clock
+pin, and the macros are clocked about 40 ps ahead of the registers on purpose,
+to ease hold into them. The timing models give the tree as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which end at the
+macros and at the latest register respectively.
+
+.. list-table:: Clock insertion in the timing models, rising edge, in ps (L)
+   :header-rows: 1
+
+   * - corner
+     - max at 20 ps input slew
+     - min at 20 ps
+     - max at 60 ps
+     - min at 60 ps
+   * - SS (``alf_top_slow.lib``)
+     - 213.2
+     - 147.2
+     - 223.2
+     - 157.2
+   * - TT (``alf_top_typ.lib``)
+     - 160.3
+     - 112.0
+     - 168.0
+     - 119.6
+   * - FF (``alf_top_fast.lib``)
+     - 132.2
+     - 91.5
+     - 137.9
+     - 97.3
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the top balances its tree to that arrival rather than to the pin. In S3
+the mean arrival was 204.4 ps at SS, 152.2 ps at TT and 122.9 ps at FF (L).
+Around it, the registers spread by 22.4 ps of skew at SS, and the port
+registers lie within 7.5 ps of the mean (L). The spread between the models'
+min and max paths is larger and is not register skew, because the min path
+ends at the early macro clock pins.
+
+Timing at the top
+-----------------
+
+The budget of every port in both modes is in the Likasi-ALF interface notes
+(Ports), and the top must meet it on its side of each pin.
+
+The timing models are written in ``func`` from ``alf_func.sdc`` without its
+``set_driving_cell`` lines, because the top drives the pins with its own
+cells. ``func`` holds ``scan_en`` low, so the models have no arc on it, and
+the top's own SDC must hold ``scan_en`` low too. For scan shift at the top,
+time the block from its netlist and SPEF with ``alf_shift.sdc``, which is
+also the way to check the flat timing across the boundary in either mode.
+The block's two SDCs take the mean clock arrival from ``/opt/signoff/sdc.tcl``,
+which comes with the sign-off command, so a top that reads them needs that
+file.
+
+``core_rst_n`` is asynchronous and goes only into the block's two-flop
+synchronizer (``u_sync``). Both SDCs bound it by one period to the
+synchronizer with no hold check, and the top needs no synchronizer of its own.
+
+Reset, streams and the host
+---------------------------
+
+The reset rules, including the minimum assertion of 8 cycles and what a
+transfer in the cycles around it does, are in the interface notes (Reset and
+transfers). After scan shift the reset must be applied again before
+functional traffic (interface notes, Scan).
+
+The write-back must never make ``pix_out_ready`` depend on
+``pix_out_valid``. A write-back that waits for valid before it raises ready
+deadlocks with the block after every reset and at every stripe start
+(interface notes, Integration requirement on ``pix_out_ready``). The host's
+rules for packets, stripes, CTU control and coefficient writes are in the
+interface notes (Configuration, and Where requests meet).
+
+Scan
+----
+
+The 16 chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on
+the east edge while ``scan_en`` is high, at 200 MHz in ``shift``. They are
+stitched by location after placement, so their lengths and order change with
+the layout. In this layout chain 12 holds 503 flops, chains 2, 4, 6, 9, 13
+and 15 hold 505, chain 11 holds 506 and the other seven 504, 8,071 in all
+(L). The two synchronizer flops lead chain 11, first stage first, so no chain
+ends on the synchronizer. Every flop
+is an SDFH flop, whose output is inverted, so a chain of odd length inverts
+from ``scan_in`` to ``scan_out``. The flop order of each chain is in
+``scan_chains.txt``. While ``scan_en`` is high every clock gate is open and
+every macro's chip enable is low, so the macros take no part in shift.
+
+Estimates and abstracts
+-----------------------
+
+The kit's fakeram macros have a typical timing and power view only, which the
+SS and FF models also use, derated by 10%. Every arc of the timing models
+that passes through a macro, the min clock tree path, the power and the IR
+drop are therefore estimates.
+
+The kit has no layout for the fakeram macros. They appear in the GDS as
+empty cells named after the macro (``fakeram7_64x256`` three times,
+``fakeram_256x128`` and ``fakeram7_256x32``), placed at their positions, so
+the chip's GDS merge must supply their layout or treat them as the same
+abstracts. The block's DRC and LVS ran with the macros as their LEF pins.
+
+Rebuilding the views
+--------------------
+
+``make handoff`` rebuilds everything that the views depend on, from synthesis
+to the final layout, then the views, the read-back and the summary. With
+``BUILD=DIR`` it works on another build folder. The read-back prints one
+``PASS`` or ``FAIL`` line for each check, and its logs stay in the build
+folder's ``handoff_checks/``.
+
+Layout figures
+--------------
+
+Each figure marked (L) above comes from one line of ``summary.txt``, except
+for the sign-off figures, which come from the sign-off run on the same layout
+(``make signoff-timing`` for the clock figures, ``make signoff`` for IR drop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value in these notes
+     - source
+   * - die outline
+     - 188.622 x 127.170 um
+     - ``die``
+   * - north pins
+     - reference bus x 2.172 to 34.908 um, ``core_clk`` x 94.352 um
+     - ``pins north``
+   * - south pins
+     - x 2.172 to 34.908 um
+     - ``pins south``
+   * - west pins
+     - y 51.152 to 75.996 um
+     - ``pins west``
+   * - east pins
+     - y 113.148 to 115.836 um
+     - ``pins east``
+   * - supply straps
+     - 9 ``VDD`` (x 7.360 to 180.160 um) and 9 ``VSS`` (x 4.160 to
+       176.960 um), centres
+     - ``supply VDD``, ``supply VSS``
+   * - clock insertion
+     - table in Clock
+     - ``clock slow``, ``clock typ``, ``clock fast``
+   * - scan chain lengths
+     - 503 to 506 flops, 8,071 in all
+     - ``scan``
+   * - mean register clock arrival, skew, port register spread
+     - 204.4, 152.2 and 122.9 ps; 22.4 ps; 7.5 ps
+     - sign-off run S3
+   * - static IR drop
+     - 0.93% on ``VDD``, 0.80% on ``VSS``
+     - sign-off run S3
