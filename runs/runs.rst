@@ -274,7 +274,7 @@ and the hold margin at global route), which the outcome column gives.
      - +13.8 to +23.9
      - 0.0
      - +15.0
-     - 0
+     - 7 to 13
      - \-
      - 12,405 to 12,425
      - four macro arrangements on the 184.3 x 122.9 um core; F1 (PB facing
@@ -286,7 +286,7 @@ and the hold margin at global route), which the outcome column gives.
      - +19.9
      - 0.0
      - -2.1
-     - 0
+     - 8
      - 0
      - \-
      - sign-off timing: +26.0 ps setup, hold -2.6 ps at FF on
@@ -297,11 +297,44 @@ and the hold margin at global route), which the outcome column gives.
      - +27.1
      - 0.0
      - +7.0
-     - 0
+     - 1
      - 0
      - 12,518
      - 15 ps hold target on the reference inputs at the repair steps. Sign-off
        layout checks (L1): all pass, +38.0 ps setup, +6.8 ps hold at FF
+   * - R20
+     - 090bdc9
+     - final, 52% core
+     - +21.5
+     - 0.0
+     - +10.2
+     - 4
+     - 0
+     - \-
+     - frozen rows and sites, CB 0.324 um west (review N1, N4). Sign-off
+       layout checks (L2): all pass but electrical, whose port buffer item
+       failed on ``pix_out_ready``; +26.6 ps setup, +9.7 ps hold at FF
+   * - R21
+     - c0e3335
+     - final, 52% core
+     - +19.0
+     - 0.0
+     - +10.0
+     - 5
+     - 0
+     - 12,523
+     - port buffers kept through repair; electrical and slack pass
+   * - S3
+     - dc07929
+     - full sign-off, 52% core
+     - +21.7
+     - \-
+     - +9.5
+     - 5
+     - 0
+     - \-
+     - SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; see the record
+       of the closure
 
 How the figures were taken
 --------------------------
@@ -319,7 +352,9 @@ For synthesis the WNS is its own estimate of the layout (wires, clock tree and
 port buffers). Area is the standard cells plus the 6,424 um² of the five
 macros, in a core of 22,550 um², and leaves out fill. DRC is the router's
 marker count, and overflow is the global router's track overflow against the
-capacity left after the 25% adjustment on every layer. A dash means that the
+capacity left after the 25% adjustment on every layer. On the 52% core the
+router ends with 1 to 13 tracks over that capacity but no edge short of its
+real tracks, and the sign-off routing check passes. A dash means that the
 run did not reach the stage or printed no such figure.
 
 The SRAM macros have typical-only timing views, so every figure on a path
@@ -343,4 +378,6 @@ Full sign-off
 -------------
 
 The full sign-off runs S1 and S2 are described in the records of the outline
-choice and of the sign-off. S2, on the 1.5:1 core, passed every check.
+choice and of the sign-off. S2, on the first 1.5:1 core at 40.6%, passed every
+check. S3, on the frozen core at 52%, passed every check and is described in
+the record of the closure, with the partial runs L1 and L2 before it.
