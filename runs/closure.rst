@@ -124,3 +124,46 @@ on the layout as the flow built it, so no ECO stage was written.
 Setup and hold at SS and FF that touch the SRAM macros rest on their
 typical-only views, and power and IR drop count the macros from the
 specification's figures; all of these are estimates.
+
+Clean build and release
+-----------------------
+
+``make signoff`` on a clean clone of commit dc07929, with an empty ``HOME``,
+rebuilt the block from the RTL to GDS and the hand-off views in 12 minutes
+and gave the same figures as S3 (run S4). Its final DEF is byte-identical to
+S3's; the GDS differs only in the merge's own header. Lines of its output::
+
+   PASS  faults       14 of 14 items passed, 66 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS alf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   PASS sign-off run: SIGNOFF PASS (560 s)
+   PASS check (5 s)
+   PASS check-final (8 s)
+   PASS check-unknown (2 s)
+   PASS check-scan (2 s)
+   PASS equiv-final (23 s)
+   PASS stall (7 s)
+   SIGNED OFF: the sign-off run and all 6 own checks passed
+
+The lock check is not applicable in a clone that stands alone, since the
+locked copy it compares with lies outside the repository. The stall test of
+S4 (``build/alf/stall/stall_summary.txt``)::
+
+   netlist  seed  lines  out_beats  withheld  falls  longest_lag  seconds  verdict
+   rtl      1     152    18848      49.5%     3726   1            0.5      PASS
+   rtl      2     152    18848      49.1%     3714   1            0.4      PASS
+   final    1     152    18848      49.5%     3726   1            2.4      PASS
+   final    2     152    18848      49.1%     3714   1            2.6      PASS
+
+The scan shift check ran 570 shift cycles at 5.0 ns through all 16 chains
+(16,347 checks, 0 mismatches), and the hand-off read-back passed for the
+abstract with the netlist, the GDS, and each corner's Liberty and SPEF.
+
+The release run (REL1), ``signoff run signoff/alf.toml --release`` on the
+same layout in the working checkout, applied the release bars with nothing
+open, and passed with the lock check included::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  faults       14 of 14 items passed, 169 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS alf: 30 passed; not applicable: frozen, antenna, rebuilt, levels

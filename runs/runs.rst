@@ -335,6 +335,27 @@ and the hold margin at global route), which the outcome column gives.
      - \-
      - SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; see the record
        of the closure
+   * - S4
+     - dc07929
+     - ``make signoff``, clean clone
+     - +21.7
+     - \-
+     - +9.5
+     - 5
+     - 0
+     - 12,523
+     - rebuilt from the RTL, final DEF identical to S3's; SIGNOFF PASS and
+       all six own checks, stall test included
+   * - REL1
+     - dc07929
+     - ``signoff run --release``
+     - +21.7
+     - \-
+     - +9.5
+     - 5
+     - 0
+     - \-
+     - release bars, nothing open: SIGNOFF PASS, 30 checks with the lock
 
 How the figures were taken
 --------------------------
