@@ -147,8 +147,16 @@ of it. In ``shift`` (200 MHz, ``scan_en`` high) every port gets 40% of the
 The reference bus pins lie at the west end of the north and south edges, on M5
 and M7, in the neighbours' bit order: ``ref_*_valid`` first, then data bits 0
 to 511 from west to east. Bit i of ``ref_out_data`` is at the same x as bit i
-of ``ref_in_data``, so each bit runs straight down. Scan chain i runs from
-``scan_in[i]`` to ``scan_out[i]``.
+of ``ref_in_data``, so each bit crosses the block from north to south. Scan
+chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+The outline is frozen at a die of 188.622 x 127.170 um (core 184.302 x
+122.850 um). The reference bus pins span x = 2.2 to 34.9 um, ``core_clk``
+enters at the centre of the north edge, the sample inputs, reset and scan
+inputs lie on the west edge between the two line-buffer macros, and the
+sample outputs and scan outputs on the east edge above CA. The exact pin
+positions are in the abstract (LEF), and the Likasi-ALF integration notes
+give them by edge.
 
 Sample stream
 -------------

@@ -85,3 +85,19 @@ and LB1, and met setup after placement repair.
 The pictures are in ``runs/floorplan/`` (``south_hub.png`` is F1,
 ``north_hub.png`` F2, ``south_back.png`` F3 and ``south_hub_low.png`` F4),
 drawn from each global-route DEF by ``make picture``'s script.
+
+The floorplan check (``scripts/check_floorplan.tcl``) now holds the start
+utilization to 52% +- 1 and the aspect to 1.5 +- 0.05, PB to the south edge
+beside LB1 and CA to the east edge. On the first frozen floorplan (die
+212.544 x 143.100 um) it fails::
+
+   Utilization: 40.6% of 28897 um2 from cells and macros, 40.9% with taps (target 52% at the floorplan)
+   MISS: utilization 40.6% is outside 52% +- 1 at the floorplan
+   MISS: PB is not flush with the core's south edge
+   MISS: PB does not face LB1 across a channel of 12.96 um and two halos
+
+and on the new one it passes::
+
+   Utilization: 51.8% of 22642 um2 from cells and macros, 52.1% with taps (target 52% at the floorplan)
+   Outline: core 184.302 x 122.850 um, aspect 1.500:1 (target 1.5:1)
+   FLOORPLAN CHECK PASSED
