@@ -393,7 +393,10 @@ Records
 The runs that decided something each have a record in this folder: the first
 synthesis and the choice of ``LANES``, the placement repair (R0 and R1), the
 macro clocks (R3 to R6 and R9), the global-route overflow (R7 and R8), the
-fill (R11 to R13) and the sign-off hold failure (R13 to R15).
+fill (R11 to R13) and the sign-off hold failure (R13 to R15). On the 52%
+outline: the floorplan candidates (F1 to F4), the hold margin on the
+reference inputs (R18, R19), the closure with the clean build and the
+release run (L1, L2, S3, S4, REL1), and the hand-off read-back.
 
 Full sign-off
 -------------
