@@ -6,7 +6,9 @@ Every run below is of the same RTL, which has not changed since commit
 1dfc661's flow gives, with a script of its own. R1 to R7 ran on the layout flow
 while it was being written, and R8 to R16 on the flow as committed in 1ffa5ba.
 R8 to R14 used earlier values of two of its settings (the macro clock reach
-and the hold margin at global route), which the outcome column gives.
+and the hold margin at global route), which the outcome column gives. F1
+onwards ran on the flow of the commit in their row, from the same synthesized
+netlist of 30,147 cells, which S4 synthesized again from a clean clone.
 
 .. list-table::
    :header-rows: 1
