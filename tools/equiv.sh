@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a stage's netlist against the RTL, with eqcheck
-# Usage: tools/equiv.sh NETLIST.v WORK_FOLDER
+# Usage: tools/equiv.sh NETLIST.v WORK_FOLDER, with DESIGN naming another design description than design.json
 # eqcheck refuses paths through links and inputs in its own folder, so the work folder is resolved
 # and the inputs go one folder below it. The scan outputs are taken off both sides and scan_en is
 # held low, as the chains are compared in functional mode only.
@@ -12,7 +12,7 @@ libs=$PLATFORM_DIR/lib/NLDM
 rm -rf "$work"
 mkdir -p "$work/in"
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}")
 macro_libs=()
 for macro in $MACROS; do
   macro_libs+=(--lib "$libs/$macro.lib")
