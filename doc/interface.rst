@@ -322,6 +322,13 @@ is open starts a new packet; a configuration beat without a first flag outside
 a packet is dropped; and a sample beat without the first-of-stripe flag
 outside a stripe is dropped. The outcome of anything else is not specified.
 
+From release 1.1, a stripe header whose ``H`` is not a multiple of 8 from 16
+to 8192, or whose ``off`` is not a multiple of 4, is read to its last beat and
+ignored like a packet of unknown type, so the stored ``H`` and ``off`` keep
+their values. A host that sends a corrupted or mis-sequenced header therefore
+leaves the block on the last header that was in range. In release 1.0 the
+outcome of such a header is not specified.
+
 State
 ^^^^^
 
@@ -392,6 +399,11 @@ below give the exact rules with examples.
    * - two packets that write the same state
      - the later one in the stream holds
      - ``meet``
+   * - a stripe header out of range and the header stored before it
+       (release 1.1)
+     - the stored header holds, whether the bad one comes between stripes or
+       inside a line
+     - ``packets``
    * - a configuration beat inside a line
      - it applies between the sample beats around it and costs one cycle
      - ``meet``, ``midwrite``, ``packets``, ``workload``
@@ -427,6 +439,19 @@ second in force, and two coefficient packets to the same set and class leave
 the second word. The ``meet`` run sends two headers before its second stripe,
 rewrites two coefficient words that its first stripe is reading, and sends two
 CTU controls into the same slot while row 0 still reads it.
+
+Headers out of range
+^^^^^^^^^^^^^^^^^^^^
+
+In release 1.1 a header out of range takes no part in the rule above, since
+it writes nothing. For example, headers of ``H`` = 16 and then ``H`` = 8200
+before a stripe leave that stripe at 16 lines, and a header of ``off`` = 2 in
+the middle of line 6 leaves the next stripe's CTU columns where the last
+header in range put them. In release 1.1 the ``packets`` run plays the
+``badhdr`` case after its own: each kind of bad header (``H`` of 0, 8, 8200,
+17, 18 or 100, and ``off`` of 1, 2 or 3) comes once between stripes and once
+inside a line, and each of them, if stored, would change the output beats or
+their count.
 
 Configuration beats inside lines
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -103,6 +103,16 @@ come inside a packet.
 beat of the next stripe. Until the first header after a reset, ``H`` is 8192
 and ``off`` is 0.
 
+**Header out of range.** From release 1.1, a stripe header whose ``H`` is not
+a multiple of 8 from 16 to 8192, or whose ``off`` is not a multiple of 4, is
+read to its last beat and ignored, exactly like a packet of unknown type. The
+stored ``H`` and ``off`` keep their values, so the next stripe uses the last
+header that was in range (or the values after reset). For example, a header
+with ``H`` = 8200 sent between two stripes of ``H`` = 16 leaves the second
+stripe at 16 lines. Release 1.0 left the outcome of such a header open. A
+stream whose headers are all in range gives the same output beats in the same
+cycles in both releases.
+
 **CTU columns.** An output column at stripe column ``x`` (4 to 251) lies in
 CTU column ``j = ((x - 4) + off) >> 7``, which is 0, 1 or 2. Block and CTU
 boundaries fall on beat pairs, so the two samples of a beat are always in the

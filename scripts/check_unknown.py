@@ -21,6 +21,7 @@ CLOCK_GATE_MODEL = "tb/cells/ICGx2_ASAP7_75t_L.sv"
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="netlist to simulate with the kit's cell models; the RTL if absent")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL is run")
     parser.add_argument("--rtl-dir", default="rtl", help="folder that stands in for rtl/ in the design's file list")
     parser.add_argument("--work", default="build/verif/unknown", help="folder for the file list and the log")
     options = parser.parse_args()
@@ -42,7 +43,7 @@ def main():
                                                                    os.path.join(options.work, "cells"))]
     else:
         label = "rtl"
-        design = json.load(open("design.json"))
+        design = json.load(open(options.design))
         sources = [os.path.join(options.rtl_dir, path[len("rtl/"):]) if path.startswith("rtl/") else path
                    for path in design["files"]]
         libraries = list(MACRO_MODELS) + [CLOCK_GATE_MODEL]

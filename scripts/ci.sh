@@ -2,7 +2,7 @@
 # The checks of every landing, each a make target; prints one line per check and the totals
 set -uo pipefail
 
-checks=(model-test function place check layout-early early equiv)
+checks=(model-test function eco-function place check layout-early early equiv)
 passed=0
 failed=0
 for check in "${checks[@]}"; do

@@ -4,15 +4,17 @@
 set -uo pipefail
 : "${SIGNOFF_RUN:?SIGNOFF_RUN must give the sign-off command line}"
 
-checks=(check check-final check-unknown check-scan equiv-final stall)
+# SIGNOFF_CHECKS and SIGNOFF_LOG name other own checks and another log prefix, for the ECO of a later release
+read -r -a checks <<< "${SIGNOFF_CHECKS:-check check-final check-unknown check-scan equiv-final stall}"
+prefix=${SIGNOFF_LOG:-build/signoff}
 summary=()
 failed=0
 
 # Sign-off command
 start=$SECONDS
-$SIGNOFF_RUN 2>&1 | tee build/signoff_run.log
+$SIGNOFF_RUN 2>&1 | tee "${prefix}_run.log"
 status=${PIPESTATUS[0]}
-verdict=$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff_run.log | tail -n 1)
+verdict=$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "${prefix}_run.log" | tail -n 1)
 took=$((SECONDS - start))
 case "$verdict" in
   "SIGNOFF PASS")
@@ -22,13 +24,13 @@ case "$verdict" in
     summary+=("FAIL sign-off run: SIGNOFF OPEN, so the block is NOT signed off; every failing item is on the pending list ($took s)") ;;
   *)
     failed=$((failed + 1))
-    summary+=("FAIL sign-off run: ${verdict:-no verdict}, exit $status ($took s), log build/signoff_run.log") ;;
+    summary+=("FAIL sign-off run: ${verdict:-no verdict}, exit $status ($took s), log ${prefix}_run.log") ;;
 esac
 
 # Own checks
 for check in "${checks[@]}"; do
   start=$SECONDS
-  log=build/signoff_$check.log
+  log=${prefix}_$check.log
   if make --no-print-directory "$check" > "$log" 2>&1; then
     summary+=("PASS $check ($((SECONDS - start)) s)")
   else

@@ -23,8 +23,8 @@ NAMES = {"rtl": "RTL", "final": "final netlist"}
 COLUMNS = ("netlist", "seed", "lines", "out_beats", "withheld", "falls", "longest_lag", "seconds", "verdict")
 
 
-def file_list(work, label, netlist, rtl_dir):
-    design = json.load(open("design.json"))
+def file_list(work, label, netlist, rtl_dir, design_path):
+    design = json.load(open(design_path))
     bench = design["bench"]["files"]
     if netlist:
         sources = [netlist]
@@ -92,6 +92,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="routed netlist of alf_top")
     parser.add_argument("--seeds", default="1 2", help="seeds of the runs, at least two")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL and bench are run")
     parser.add_argument("--rtl-dir", default="rtl", help="folder that stands in for rtl/ in the design's file list")
     parser.add_argument("--work", default="build/stall", help="folder for file lists, logs and summary")
     options = parser.parse_args()
@@ -110,7 +111,7 @@ def main():
 
     rows = []
     for label, netlist in (("rtl", None), ("final", options.netlist)):
-        files = file_list(options.work, label, netlist, options.rtl_dir)
+        files = file_list(options.work, label, netlist, options.rtl_dir, options.design)
         for seed in seeds:
             rows.append(run(command, options.work, label, files, seed))
 
