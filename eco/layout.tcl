@@ -172,6 +172,8 @@ foreach bit {0 1 2 3} {
     error "ECO: the load enable [$load_net getName] does not read head bit $bit"
   }
 }
+report_checks -path_delay max -through [get_nets [$load_net getName]] -digits 1
+report_checks -path_delay min -through [get_nets [$load_net getName]] -digits 1
 puts $log "load enable: net [$load_net getName], driven by [[$load_driver getInst] getName] ([[[$load_driver getInst] getMaster] getName]), [expr {[llength [$load_net getITerms]] - 1}] loads"
 
 # New logic

@@ -20,3 +20,24 @@ alf,setup_slack_ns,0.021681
 alf,synth_cells,30147
 alf,timed_endpoints,34964
 alf,wire_length_um,270772
+alf_eco1,bench_cycles,21178
+alf_eco1,bench_drain_waits,705
+alf_eco1,bench_in_samples_per_kcycle,1999
+alf_eco1,bench_stall_falls,3726
+alf_eco1,bench_stall_lines,152
+alf_eco1,bench_stall_longest_lag,1
+alf_eco1,bench_stall_out_beats,18848
+alf_eco1,bench_stall_withheld_pct,49.5
+alf_eco1,cell_area_um2,6026.05
+alf_eco1,core_area_um2,22641.5
+alf_eco1,die_area_um2,23987.1
+alf_eco1,excepted_endpoints,4
+alf_eco1,exceptions,6
+alf_eco1,hold_slack_ns,0.009525
+alf_eco1,max_delays_ns,5.8889
+alf_eco1,period_ns,0.8889
+alf_eco1,power_mw,54.4894
+alf_eco1,setup_slack_ns,0.021681
+alf_eco1,synth_cells,30254
+alf_eco1,timed_endpoints,34964
+alf_eco1,wire_length_um,270858
