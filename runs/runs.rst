@@ -358,6 +358,38 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 0
      - \-
      - release bars, nothing open: SIGNOFF PASS, 30 checks with the lock
+   * - E1
+     - 7cef936
+     - ECO of 1.1 on 1.0's final database
+     - +19.0
+     - 0.0
+     - +9.9
+     - \-
+     - 0
+     - 12,524
+     - seven cells placed by query, 24 nets routed again, 0 start cells
+       moved; see the record of the ECO
+   * - ES1
+     - 7cef936
+     - full sign-off of 1.1 (``alf_eco1``)
+     - +21.7
+     - \-
+     - +9.5
+     - 5
+     - 0
+     - \-
+     - SIGNOFF PASS, 30 checks with frozen and the fault, recorded in
+       runs/signoff.csv
+   * - D1 to D6
+     - 7cef936
+     - decks check of 1.1, seeds 1 to 6
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - each draw PASS with 0 judged markers
 
 How the figures were taken
 --------------------------
@@ -398,7 +430,8 @@ macro clocks (R3 to R6 and R9), the global-route overflow (R7 and R8), the
 fill (R11 to R13) and the sign-off hold failure (R13 to R15). On the 52%
 outline: the floorplan candidates (F1 to F4), the hold margin on the
 reference inputs (R18, R19), the closure with the clean build and the
-release run (L1, L2, S3, S4, REL1), and the hand-off read-back.
+release run (L1, L2, S3, S4, REL1), and the hand-off read-back. Release 1.1:
+the ECO of release 1.1 (E1, ES1, D1 to D6 and the runs after them).
 
 Full sign-off
 -------------
