@@ -18,8 +18,9 @@ Layout figures). The values below come from the layout of commit dc07929
 
 Release 1.1 is the same layout with seven cells added beside the input
 parser by an ECO (run record "ECO of release 1.1"). Its outline, pins, clock
-tree and the places of every 1.0 cell are unchanged, which the sign-off's
-frozen check holds. Its views come from ``make eco-handoff`` in
+tree and the places of every 1.0 logic cell are unchanged, which the
+sign-off's frozen check holds. Only fill changed: eight decap cells under the
+new cells were removed and the gaps beside them filled again. Its views come from ``make eco-handoff`` in
 ``build/eco1/handoff/``, made and read back by the same rules, and their
 summary gives the same pin, supply, clock and scan figures as 1.0's.
 

@@ -342,7 +342,7 @@ State
      - after reset
    * - stripe height ``H``
      - 14 bits
-     - when a stripe header is parsed
+     - when a stripe header is parsed (from release 1.1, one in range)
      - from the first beat of the next stripe
      - 8192
    * - stripe offset ``off``

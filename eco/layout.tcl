@@ -165,7 +165,11 @@ if {[llength $roots] != 1} {
 set load_net [$block findNet [lindex $roots 0]]
 set load_driver [driver_of $load_net]
 
-# The enable must decode the packet type from the head's bits 3:0
+# The enable must be the AND that decodes a header from the head's type bits 3:0, so that it is
+# high exactly when a header is taken and another AND term can only narrow it
+if {![string match AND* [[[$load_driver getInst] getMaster] getName]]} {
+  error "ECO: the load enable [$load_net getName] is driven by [[[$load_driver getInst] getMaster] getName], not an AND"
+}
 set type_cone [dict keys [fanin_nets $load_net 2]]
 foreach bit {0 1 2 3} {
   if {[lsearch -exact $type_cone [[dict get $head_bits $bit] getName]] < 0} {

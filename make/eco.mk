@@ -39,6 +39,7 @@ $(ECO)/design.json: $(ECO)/src.sha scripts/eco_design.py
 
 # Function checks of 1.1 (RTL and bench), as CI runs them
 eco-function: $(ECO)/design.json
+	cd $(ECO_SRC) && python3 model/test_model.py
 	$(run_signoff_eco) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(THREADS)
 
 # The rules below run in the make of 1.0's build; the hand-off views of 1.1 are made by a second make
@@ -83,10 +84,11 @@ eco-handoff: eco
 eco-check-final: $(ECO)/final.odb
 	CHECK_DEF=$(ECO)/final.def CHECK_STAGE=final $(run_check) scripts/check_floorplan.tcl
 
-eco-check-unknown: $(ECO)/synth.v
+# The netlist run takes the ECO's final netlist, which holds the new cells
+eco-check-unknown: $(ECO)/final.odb $(ECO)/design.json
 	FOURSTATE_SIM="$(fourstate_sim)" python3 scripts/check_unknown.py --design $(ECO)/design.json --work $(ECO)/verif/unknown
 	FOURSTATE_SIM="$(fourstate_sim)" python3 scripts/check_unknown.py --design $(ECO)/design.json --work $(ECO)/verif/unknown \
-	  --netlist $(ECO)/synth.v
+	  --netlist $(ECO)/final.v
 
 eco-check-scan: $(ECO)/final.odb
 	FOURSTATE_SIM="$(fourstate_sim)" python3 scripts/check_scan.py --netlist $(ECO)/final.v --chains $(ECO)/scan_chains.txt \

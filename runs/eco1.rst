@@ -27,7 +27,18 @@ output beats or their count. The sign-off command takes at most twelve bench
 runs and 1.0 already has twelve, which is why the case joins an existing run.
 
 Every 1.0 case file comes out byte-identical from the patched generator, and
-``make eco-src`` stops if one does not. With the patched bench on the 1.0 RTL
+``make eco-src`` stops if one does not. A stream that 1.0 specifies gives the
+same output beats in the same cycles on 1.1, because the patch only ANDs the
+load enable of the stored header with the range check, which is 1 for every
+header that 1.0 allows, so every register takes the same value in every
+cycle. The runs agree. ES0, a whole sign-off of the ECO layout with the 1.1
+RTL and 1.0's bench (before the bench patch), passed every bench, gate
+simulation and equivalence item with the same bench figures as 1.0's
+(``bench_cycles`` 21,178, shortest and longest run 7,467 and 96,158 cycles,
+drain waits 705 to 1,364), and in 1.1 the ``packets`` run ends its own case in
+cycle 27,316, where the whole run ends on 1.0. The figures count cycles per
+run, and the bench checks each beat's value and order, so a beat that moved
+by a cycle inside a run would not be seen. With the patched bench on the 1.0 RTL
 the ``packets`` run fails, which the ECO configuration's fault
 ``header_range_check_left_out`` shows on every sign-off run::
 
@@ -50,6 +61,14 @@ register's data pin, reaches no other register, and is driven by no other such
 net. The script also checks that it decodes the head's type bits 3:0. It
 found net ``_30329_``, driven by ``_53045_`` (AND5x1_ASAP7_75t_R), with two
 loads, which feed the hold and load terms of the registers' AO32 muxes.
+
+The script stops with an error where any of these does not hold: 20 header
+registers, the 20 head bits, exactly one such net, its reading of the type
+bits, and an AND as its driver, so that one more AND term can only narrow it.
+On a copy of the start database whose ``_53045_`` was swapped to an OR5 it
+stopped as it should::
+
+   Error: layout.tcl, 172 ECO: the load enable _30329_ is driven by OR5x1_ASAP7_75t_R, not an AND
 
 The seven new cells are mapped by hand on the inverted head bits, since the
 head flops give ``QN``. Both loads of ``_30329_`` move to the new enable.

@@ -369,6 +369,17 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 12,524
      - seven cells placed by query, 24 nets routed again, 0 start cells
        moved; see the record of the ECO
+   * - ES0
+     - 7cef936
+     - full sign-off of 1.1 with 1.0's bench
+     - +21.7
+     - \-
+     - +9.5
+     - 5
+     - 0
+     - \-
+     - every check passed but record (no 1.1 row yet); bench figures equal
+       to 1.0's
    * - ES1
      - 7cef936
      - full sign-off of 1.1 (``alf_eco1``)
@@ -431,7 +442,7 @@ fill (R11 to R13) and the sign-off hold failure (R13 to R15). On the 52%
 outline: the floorplan candidates (F1 to F4), the hold margin on the
 reference inputs (R18, R19), the closure with the clean build and the
 release run (L1, L2, S3, S4, REL1), and the hand-off read-back. Release 1.1:
-the ECO of release 1.1 (E1, ES1, D1 to D6 and the runs after them).
+the ECO of release 1.1 (E1, ES0, ES1, D1 to D6 and the runs after them).
 
 Full sign-off
 -------------

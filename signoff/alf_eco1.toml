@@ -59,13 +59,18 @@ figure = "clock_skew_ns"
 max = 0.040
 
 # The ECO plan: seven cells of logic, and 24 nets routed again (the old load enable, the 16 head bits
-# that the check reads, the new enable and six nets inside the check); no start cell moved or removed
+# that the check reads, the new enable and six nets inside the check); no start cell moved, resized
+# or removed
 [[goal]]
 figure = "cells_added"
 max = 7
 
 [[goal]]
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]
