@@ -447,11 +447,14 @@ In release 1.1 a header out of range takes no part in the rule above, since
 it writes nothing. For example, headers of ``H`` = 16 and then ``H`` = 8200
 before a stripe leave that stripe at 16 lines, and a header of ``off`` = 2 in
 the middle of line 6 leaves the next stripe's CTU columns where the last
-header in range put them. In release 1.1 the ``packets`` run plays the
-``badhdr`` case after its own: each kind of bad header (``H`` of 0, 8, 8200,
-17, 18 or 100, and ``off`` of 1, 2 or 3) comes once between stripes and once
-inside a line, and each of them, if stored, would change the output beats or
-their count.
+header in range put them. A bad header of more than one beat is read to its
+last flag and ignored as a whole. In release 1.1 the ``packets`` run plays the
+``badhdr`` case after its own: each kind of bad header (``H`` of 0, 8, 17, 18,
+100, 8200, 8208, 12288 or 16368, and ``off`` of 1, 2 or 3) comes once between
+stripes and once inside a line, and a two-beat header of ``H`` = 8200 comes
+between stripes. Each of them, if stored, would change the output beats or
+their count. No run shows that a header of ``H`` = 8192 is taken, since a
+stripe of that height is too long for a bench run.
 
 Configuration beats inside lines
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
