@@ -11,8 +11,10 @@ carries the fixes. A second review then read the fixed plan against the
 requirements for cases the first had missed (rows S1 to S5), and nothing was
 run in it. A third review, by a reader who had not written it, worked concrete
 cases through the floorplan at 52% utilization (rows N1 to N6) on its first
-build, before sign-off. The last column names the testbench runs, sign-off
-checks and run records that cover each case, and says how they came out.
+build, before sign-off. A fourth, by a reader who had not written it, worked
+cases through the release 1.1 ECO (rows E1 to E7) on its first sign-off. The
+last column names the testbench runs, sign-off checks and run records that
+cover each case, and says how they came out.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +267,63 @@ checks and run records that cover each case, and says how they came out.
        worst clock pin had 36.2 ps. The layout after N4 shows 51.1 ps at SS
        in the flow's report.
      - Sign-off clocks check (run S3)
+   * - E1
+     - No 1.1 case held a header with ``H`` above 8192 and ``H[3]`` = 0
+       (8208, 12288, 16368). An RTL that checked ``not (H[13] and H[3])`` in
+       place of ``H <= 8192`` passed the ``packets`` run.
+     - minor
+     - The ``badhdr`` case sends 8208, 12288 and 16368 between stripes and
+       inside lines. No run shows that a header of ``H`` = 8192 is taken,
+       since a stripe that tall is too long for the bench; the equivalence
+       checks hold the netlist to the RTL there.
+     - ``packets`` passes on 1.1 (ES2); the fault
+       ``header_upper_bound_by_bit3`` plants the wrong bound and fails it
+       (EREL1)
+   * - E2
+     - The 1.1 model raised an error on a two-beat header with ``H`` = 8200,
+       which the rule ignores like a packet of unknown type, as the RTL does.
+     - minor
+     - The model checks the range before the beat count, and the case sends
+       one two-beat bad header.
+     - Model self-checks, ``packets`` (ES2)
+   * - E3
+     - The ECO configuration bounded cells moved, removed and added, but not
+       cells resized, which the record said were none.
+     - minor
+     - A goal of 0 resized cells.
+     - Sign-off goals (ES2)
+   * - E4
+     - The ECO stage took any net that fed only the header registers and
+       read the type bits as the load enable, so an enable of the other
+       polarity on another netlist would have been narrowed wrongly, with no
+       error before the equivalence checks.
+     - minor
+     - The stage stops unless the enable's driver is an AND.
+     - Stopped on a start database with the decode swapped to an OR5 (record
+       of the ECO)
+   * - E5
+     - Nothing recorded showed that a 1.0 stream gives the same beats in the
+       same cycles on 1.1.
+     - note
+     - The record gives the argument from the patch and the bench figures of
+       ES0, which equal 1.0's. The bench counts cycles per run and does not
+       compare each beat's cycle.
+     - Record of the ECO, run ES0
+   * - E6
+     - The unknown-value check of 1.1 simulated the resynthesized netlist,
+       which lacks the ECO's cells, and no 1.1 target ran the patched model's
+       self-checks.
+     - note
+     - ``eco-check-unknown`` simulates the ECO's final netlist and
+       ``eco-function`` runs the model's self-checks.
+     - ``make eco-check-unknown`` (XCHECK PASS), ``make eco-function``
+   * - E7
+     - The interface notes' state table still said every stripe header
+       writes ``H``, and the integration notes that no 1.0 cell changed,
+       while eight decap cells were removed.
+     - note
+     - Both corrected.
+     - None needed
 
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,
@@ -282,3 +341,11 @@ share of the M5 and M7 tracks over the west column (47 to 52% and 28 to 34%)
 and in the west gap, the port budgets at every edge, the ``pipe_en`` paths,
 the pin sides and layers, and the power grid. The west gap is the densest
 region, at 76%.
+
+The ECO reader found sound: the hand-mapped logic against the rule for every
+value of ``H`` and ``off``, the head bits being the ``QN`` pins of the head
+flops, the equivalence of the final netlist with the patched RTL, the outcome
+of a bad header that cuts a coefficient packet, follows a reset or is followed
+by a good one in the same line, and, with the 1.0 bench's runs traced at every
+handshake, the same input and output beats in the same cycles on the 1.0 and
+1.1 RTL and on both final netlists.

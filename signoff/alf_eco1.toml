@@ -86,3 +86,9 @@ max = 24
 name = "header_range_check_left_out"
 build = "make eco-src ECO_PATCHES='eco/model.patch eco/bench.patch'"
 fails = "bench:run/test=packets,seed=1"
+
+# The range check with a wrong upper bound, planted after the RTL patch: the packets run must fail
+[[fault]]
+name = "header_upper_bound_by_bit3"
+build = "make eco-src ECO_PATCHES='eco/rtl.patch tests/faults/eco1_upper_bound.patch eco/model.patch eco/bench.patch'"
+fails = "bench:run/test=packets,seed=1"
