@@ -11,10 +11,10 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*/*.sv model/*.py tests/cases/*)) design.json
 
 .PHONY: eco eco-src eco-synth eco-handoff eco-check-final eco-check-unknown eco-check-scan eco-equiv-final \
-  eco-stall eco-signoff eco-function
+  eco-stall eco-signoff eco-function eco-picture
 
 # Layout of 1.1 from 1.0's final database, with its GDS, picture and hand-off views
-eco: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/layout.png
+eco: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/layout.png $(ECO)/eco_cells.png
 
 # Patched sources
 # The case files are written again by the patched generator; each case of 1.0 must come out the
@@ -73,6 +73,12 @@ $(ECO)/final.gds: $(ECO)/final.odb flow/gds.py
 
 $(ECO)/layout.png: $(ECO)/final.odb flow/picture.py
 	$(run_picture) $(ECO)/final.def $@
+
+# Close-up of the added cells and the nets routed again
+eco-picture: $(ECO)/eco_cells.png
+
+$(ECO)/eco_cells.png: $(ECO)/final.odb eco/picture.py
+	$(run_picture_eco) $(ECO)/final.def $(ECO)/eco_changes.txt $@
 
 # Hand-off views of 1.1, made and read back by the 1.0 rules in the ECO's folder
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/final.odb -o $(ECO)/final.gds -o $(ECO)/final.v

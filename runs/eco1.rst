@@ -104,6 +104,15 @@ head flops give ``QN``. Both loads of ``_30329_`` move to the new enable.
 Placement and routing
 ---------------------
 
+.. image:: eco1_cells.png
+   :width: 480
+   :alt: The seven new cells in red among the parser's cells, with the wires
+         of the 24 nets routed again
+
+The picture is drawn by ``make eco-picture`` (``eco/picture.py``) from the
+ECO's final DEF and its change list: the new cells in red, fill in light grey,
+and the wires of the nets routed again, by layer.
+
 Each cell goes to the free sites nearest the centre of the cells on its nets,
 searched among the fill of the 12 rows on either side; every cell landed
 within 0.7 um of that centre. The fill under the new cells (eight decap cells)
