@@ -40,7 +40,8 @@ cycle 27,316, where the whole run ends on 1.0. The figures count cycles per
 run, and the bench checks each beat's value and order, so a beat that moved
 by a cycle inside a run would not be seen. With the patched bench on the 1.0 RTL
 the ``packets`` run fails, which the ECO configuration's fault
-``header_range_check_left_out`` shows on every sign-off run::
+``header_range_check_left_out`` shows on every sign-off run (here ES1, with
+the first version of the case)::
 
    pass header_range_check_left_out: caught by bench:run/test=packets,seed=1: BENCH FAIL cycle 28793: output beat at line 0 columns 68 and 69 of stripe 0 (beat 32): got 0901c, expected 02813
 
@@ -255,6 +256,36 @@ them, and wrote the ``alf_eco1`` rows of ``runs/signoff.csv``::
            pass cells_moved: 0 (at most 0)
            pass nets_rerouted: 24 (at most 24)
    SIGNOFF PASS alf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+ES2 is ``make signoff`` on a clean clone of commit 43aeddf, which holds the
+bench with every bad header of the final case. It rebuilt release 1.0 with a
+final DEF identical to S3's, then the ECO with a final DEF identical to E1's,
+and signed off both::
+
+   SIGNOFF PASS alf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 6 own checks passed
+   SIGNOFF PASS alf_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS eco-check-final (13 s)
+   PASS eco-check-unknown (3 s)
+   PASS eco-check-scan (2 s)
+   PASS eco-equiv-final (30 s)
+   PASS eco-stall (9 s)
+   SIGNED OFF: the sign-off run and all 5 own checks passed
+
+The lock check is not applicable in a clone that stands alone. The own checks
+of 1.1 are the floorplan and scan targets on its final DEF, unknown values
+after reset on the patched RTL and the ECO's final netlist, scan shift through
+all 16 chains (16,347 checks), equivalence of the ECO's final netlist with the
+patched RTL, and the stall test with seeds 1 and 2 on both (18,848 beats,
+49.5% and 49.1% withheld, longest lag 1 cycle).
+
+EREL1 (``signoff run signoff/alf_eco1.toml --release`` on commit 2782839)
+applied the release bars with nothing open. Both faults were caught, the
+second planting an upper bound that accepts 8208 to 16368::
+
+   pass header_upper_bound_by_bit3: caught by bench:run/test=packets,seed=1: BENCH FAIL cycle 30750: output beat at line 12 columns 4 and 5 of stripe 0 (beat 1488): got 0dc2e, expected 0d837
+   pass header_range_check_left_out: caught by bench:run/test=packets,seed=1: BENCH FAIL cycle 28795: output beat at line 0 columns 68 and 69 of stripe 0 (beat 32): got 0901c, expected 02813
+   SIGNOFF PASS alf_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 The hand-off views of 1.1 (``make eco-handoff``) are in
 ``build/eco1/handoff/`` and read back as 1.0's are: the abstract linked with
