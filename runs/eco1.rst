@@ -20,10 +20,12 @@ into the load enable of the stored header (``pending_height``,
 were. No register is added, so the scan chains are unchanged. The model
 ignores such a header and counts it. The bench's ``packets`` run, after its own
 case, resets the block and plays a new case ``badhdr``: three stripes with
-each kind of bad header (``H`` of 0, 8, 17, 18, 100 and 8200, ``off`` of 1, 2
-and 3) once between stripes and once between two sample beats of a line. The
+each kind of bad header (``H`` of 0, 8, 17, 18, 100, 8200, 8208, 12288 and
+16368, ``off`` of 1, 2 and 3) once between stripes and once between two sample
+beats of a line, and one two-beat header of ``H`` = 8200 between stripes. The
 generator stops unless each of them, if it were stored, would change the
-output beats or their count. The sign-off command takes at most twelve bench
+output beats or their count. The heights above 8200 and the two-beat header
+were added after the ECO review (design review rows E1 and E2). The sign-off command takes at most twelve bench
 runs and 1.0 already has twelve, which is why the case joins an existing run.
 
 Every 1.0 case file comes out byte-identical from the patched generator, and
