@@ -273,25 +273,25 @@ cover each case, and says how they came out.
        place of ``H <= 8192`` passed the ``packets`` run.
      - minor
      - The ``badhdr`` case sends 8208, 12288 and 16368 between stripes and
-       inside lines. No run shows that a header of ``H`` = 8192 is taken,
-       since a stripe that tall is too long for the bench; the equivalence
-       checks hold the netlist to the RTL there.
-     - ``packets`` passes on 1.1 (ES2); the fault
-       ``header_upper_bound_by_bit3`` plants the wrong bound and fails it
-       (EREL1)
+       inside lines. It also ends with a stripe of ``H`` = 8192 after a
+       header of 16, cut by a reset once rows 0 to 15 are out, which differ
+       at the bottom rows if 8192 is refused.
+     - ``packets`` passes on 1.1 (ES3); the faults
+       ``header_upper_bound_by_bit3`` and ``header_upper_bound_8191`` plant
+       the two wrong bounds and each fails it (EREL2)
    * - E2
      - The 1.1 model raised an error on a two-beat header with ``H`` = 8200,
        which the rule ignores like a packet of unknown type, as the RTL does.
      - minor
      - The model checks the range before the beat count, and the case sends
        one two-beat bad header.
-     - Model self-checks, ``packets`` (ES2)
+     - Model self-checks, ``packets`` (ES3)
    * - E3
      - The ECO configuration bounded cells moved, removed and added, but not
        cells resized, which the record said were none.
      - minor
      - A goal of 0 resized cells.
-     - Sign-off goals (ES2)
+     - Sign-off goals (ES3)
    * - E4
      - The ECO stage took any net that fed only the header registers and
        read the type bits as the load enable, so an enable of the other

@@ -453,8 +453,10 @@ last flag and ignored as a whole. In release 1.1 the ``packets`` run plays the
 100, 8200, 8208, 12288 or 16368, and ``off`` of 1, 2 or 3) comes once between
 stripes and once inside a line, and a two-beat header of ``H`` = 8200 comes
 between stripes. Each of them, if stored, would change the output beats or
-their count. No run shows that a header of ``H`` = 8192 is taken, since a
-stripe of that height is too long for a bench run.
+their count. The case ends with a header of ``H`` = 16, then one of ``H`` =
+8192, and the first 21 lines of a stripe, which a reset cuts once rows 0 to 15
+are out. Those rows show that 8192 was taken, since with ``H`` = 16 rows 12 to
+15 would be padded at the bottom.
 
 Configuration beats inside lines
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

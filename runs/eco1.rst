@@ -24,8 +24,12 @@ each kind of bad header (``H`` of 0, 8, 17, 18, 100, 8200, 8208, 12288 and
 16368, ``off`` of 1, 2 and 3) once between stripes and once between two sample
 beats of a line, and one two-beat header of ``H`` = 8200 between stripes. The
 generator stops unless each of them, if it were stored, would change the
-output beats or their count. The heights above 8200 and the two-beat header
-were added after the ECO review (design review rows E1 and E2). The sign-off command takes at most twelve bench
+output beats or their count. The case then sends a header of ``H`` = 16, one
+of ``H`` = 8192 and 21 lines of a fourth stripe, and the bench resets the block
+once rows 0 to 15 are out. Those rows differ at the bottom if 8192 is refused,
+so the largest valid height is shown to be taken without a stripe of 8192
+lines. The heights above 8200, the two-beat header and the cut stripe were
+added after the ECO review (design review rows E1 and E2). The sign-off command takes at most twelve bench
 runs and 1.0 already has twelve, which is why the case joins an existing run.
 
 Every 1.0 case file comes out byte-identical from the patched generator, and

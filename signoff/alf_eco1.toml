@@ -92,3 +92,9 @@ fails = "bench:run/test=packets,seed=1"
 name = "header_upper_bound_by_bit3"
 build = "make eco-src ECO_PATCHES='eco/rtl.patch tests/faults/eco1_upper_bound.patch eco/model.patch eco/bench.patch'"
 fails = "bench:run/test=packets,seed=1"
+
+# The range check refusing H = 8192, planted after the RTL patch: the packets run must fail
+[[fault]]
+name = "header_upper_bound_8191"
+build = "make eco-src ECO_PATCHES='eco/rtl.patch tests/faults/eco1_upper_bound_8191.patch eco/model.patch eco/bench.patch'"
+fails = "bench:run/test=packets,seed=1"
