@@ -285,12 +285,25 @@ all 16 chains (16,347 checks), equivalence of the ECO's final netlist with the
 patched RTL, and the stall test with seeds 1 and 2 on both (18,848 beats,
 49.5% and 49.1% withheld, longest lag 1 cycle).
 
+ES3 repeated ES2 on a clean clone of commit dde1c4c, after the case gained
+the stripe of ``H`` = 8192 cut by a reset, with the same outcome: both final
+DEFs identical again, SIGNOFF PASS for ``alf`` (29 checks) and ``alf_eco1``
+(30 checks, its three faults caught), and every own check of both passed, in
+25.5 minutes at 8 threads.
+
 EREL1 (``signoff run signoff/alf_eco1.toml --release`` on commit 2782839)
 applied the release bars with nothing open. Both faults were caught, the
 second planting an upper bound that accepts 8208 to 16368::
 
    pass header_upper_bound_by_bit3: caught by bench:run/test=packets,seed=1: BENCH FAIL cycle 30750: output beat at line 12 columns 4 and 5 of stripe 0 (beat 1488): got 0dc2e, expected 0d837
    pass header_range_check_left_out: caught by bench:run/test=packets,seed=1: BENCH FAIL cycle 28795: output beat at line 0 columns 68 and 69 of stripe 0 (beat 32): got 0901c, expected 02813
+   SIGNOFF PASS alf_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+EREL2 repeated the release run on commit dde1c4c, with the final case and the
+third fault, which plants the bound 8191 and so refuses the largest valid
+height::
+
+   pass header_upper_bound_8191: caught by bench:run/test=packets,seed=1: BENCH FAIL cycle 41942: output beat at line 12 columns 20 and 21 of stripe 3 (beat 8440): got 1cc6f, expected 1c46d
    SIGNOFF PASS alf_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 The hand-off views of 1.1 (``make eco-handoff``) are in

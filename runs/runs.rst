@@ -414,6 +414,30 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - release bars, nothing open: SIGNOFF PASS, 31 checks with the lock,
        frozen and both faults
+   * - ES3
+     - dde1c4c
+     - ``make signoff``, clean clone, both releases
+     - +21.7
+     - \-
+     - +9.5
+     - 5
+     - 0
+     - 12,524
+     - as ES2, with the final badhdr case (the cut stripe of ``H`` = 8192):
+       SIGNOFF PASS for ``alf`` (29 checks) and ``alf_eco1`` (30 checks, its
+       three faults caught), every own check of both passed; final DEFs
+       identical to S3's and E1's
+   * - EREL2
+     - dde1c4c
+     - ``signoff run --release`` of 1.1
+     - +21.7
+     - \-
+     - +9.5
+     - 5
+     - 0
+     - \-
+     - release bars, nothing open: SIGNOFF PASS, 31 checks with the lock,
+       frozen and all three faults
    * - D1 to D6
      - 7cef936
      - decks check of 1.1, seeds 1 to 6
@@ -465,7 +489,7 @@ fill (R11 to R13) and the sign-off hold failure (R13 to R15). On the 52%
 outline: the floorplan candidates (F1 to F4), the hold margin on the
 reference inputs (R18, R19), the closure with the clean build and the
 release run (L1, L2, S3, S4, REL1), and the hand-off read-back. Release 1.1:
-the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2 and EREL1).
+the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
 
 Full sign-off
 -------------
