@@ -160,11 +160,13 @@ check-final: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final $(run_check) scripts/check_floorplan.tcl
 
 # Sign-off: every stage to GDS and the views, the sign-off command, then our own checks; then the same
-# for the ECO of release 1.1 on that database (make/eco.mk)
-signoff: final handoff eco-handoff eco-synth
+# for the ECO of release 1.1 on that database (make/eco.mk) and for the 1.25 GHz grade of release 2.0
+# (make/grade.mk)
+signoff: final handoff eco-handoff eco-synth grade-handoff
 	status=0; \
 	SIGNOFF_RUN="$(run_signoff)" scripts/signoff.sh || status=1; \
 	SIGNOFF_RUN="$(run_signoff_eco)" SIGNOFF_LOG=build/signoff_eco1 SIGNOFF_CHECKS="$(ECO_CHECKS)" scripts/signoff.sh || status=1; \
+	SIGNOFF_RUN="$(run_signoff_grade)" SIGNOFF_LOG=build/signoff_grade SIGNOFF_CHECKS="$(GRADE_CHECKS)" scripts/signoff.sh || status=1; \
 	exit $$status
 
 # Timing, electrical and clock checks alone, on the final layout
