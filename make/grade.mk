@@ -11,14 +11,15 @@ GRADE_PERIOD_NS := 0.800
 GRADE_CONFIG := signoff/alf_1g25.toml
 # Planted faults, applied to the copy after the overlay (sign-off's fault builds)
 GRADE_PATCHES ?=
-GRADE_CHECKS := grade-check grade-check-final grade-check-unknown grade-check-scan grade-equiv-final grade-stall
+GRADE_CHECKS := grade-check grade-check-final grade-check-unknown grade-check-scan grade-equiv-final grade-stall \
+  grade-meet-netlist
 GRADE_COPIED := Makefile make/handoff.mk make/stall.mk $(sort $(wildcard tools/* scripts/* flow/* constraints/*))
 GRADE_OWN := $(sort $(shell find $(GRADE_DIR) -type f 2>/dev/null))
 
 grade_make = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD=$(abspath $(GRADE)) THREADS=$(THREADS)
 
 .PHONY: grade grade-src grade-synth grade-place grade-final grade-handoff grade-function grade-layout-early \
-  grade-early grade-equiv grade-start grade-families $(GRADE_CHECKS) grade-signoff grade-picture
+  grade-early grade-equiv grade-start grade-families grade-meet-netlist $(GRADE_CHECKS) grade-signoff grade-picture
 
 ifneq ($(abspath $(BUILD)),$(abspath $(GRADE)))
 
@@ -82,6 +83,14 @@ grade-equiv: grade-src
 
 grade-stall: grade-src
 	$(grade_make) stall
+
+# Row G1 of the grade's review: the runs whose blocks meet a coefficient write or a CTU switch, on the
+# RTL and on the final netlist
+GRADE_MEET_RUNS := +test=meet +seed=1,+test=midwrite +seed=1,+test=ctuwin +seed=1
+
+grade-meet-netlist: grade-src
+	cd $(GRADE_SRC) && BENCH_SIM="$(stall_sim)" python3 scripts/bench_netlist.py --netlist $(abspath $(GRADE))/final.v \
+	  --runs "$(GRADE_MEET_RUNS)" --work $(abspath $(GRADE))/meet_netlist
 
 # Function checks of the grade (RTL and the locked bench), as CI runs them
 grade-function: grade-src

@@ -16,7 +16,6 @@ import kit_cells  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACRO_MODELS = ("tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_256x32.sv")
 CLOCK_GATE_MODEL = "tb/cells/ICGx2_ASAP7_75t_L.sv"
-PERIOD_NS = 0.8889
 RUN_TIMEOUT_S = 1800
 FIGURES = ("lines", "out_beats", "withheld_pct", "falls", "longest_lag")
 NAMES = {"rtl": "RTL", "final": "final netlist"}
@@ -57,9 +56,9 @@ def read_log(lines):
     return figures, passed and not failures and not missing, failures, missing
 
 
-def run(command, work, label, files, seed):
+def run(command, work, label, files, seed, period_ns):
     log_path = os.path.join(work, "%s_seed%d.log" % (label, seed))
-    arguments = shlex.split(command) + [files, "+test=stall", "+seed=%d" % seed, "+period_ns=%s" % PERIOD_NS]
+    arguments = shlex.split(command) + [files, "+test=stall", "+seed=%d" % seed, "+period_ns=%s" % period_ns]
     start = time.monotonic()
     with open(log_path, "w") as log:
         try:
@@ -108,12 +107,13 @@ def main():
     if not os.path.isfile(options.netlist):
         raise SystemExit("stall test: no netlist %s" % options.netlist)
     os.makedirs(options.work, exist_ok=True)
+    period_ns = json.load(open(options.design))["clocks"][0]["period_ns"]
 
     rows = []
     for label, netlist in (("rtl", None), ("final", options.netlist)):
         files = file_list(options.work, label, netlist, options.rtl_dir, options.design)
         for seed in seeds:
-            rows.append(run(command, options.work, label, files, seed))
+            rows.append(run(command, options.work, label, files, seed, period_ns))
 
     # Summary table
     widths = [max(len(column), *(len(row[column]) for row in rows)) for column in COLUMNS]
