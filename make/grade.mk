@@ -12,7 +12,7 @@ GRADE_CONFIG := signoff/alf_1g25.toml
 # Planted faults, applied to the copy after the overlay (sign-off's fault builds)
 GRADE_PATCHES ?=
 GRADE_CHECKS := grade-check grade-check-final grade-check-unknown grade-check-scan grade-equiv-final grade-stall \
-  grade-meet-netlist
+  grade-meet-netlist grade-check-coef
 GRADE_COPIED := Makefile make/handoff.mk make/stall.mk $(sort $(wildcard tools/* scripts/* flow/* constraints/*))
 GRADE_OWN := $(sort $(shell find $(GRADE_DIR) -type f 2>/dev/null))
 
@@ -27,7 +27,7 @@ ifneq ($(abspath $(BUILD)),$(abspath $(GRADE)))
 grade-src: $(GRADE)/design.json
 
 $(GRADE)/src.sha: $(ECO)/design.json FORCE
-	@$(stamp) $@ $(ECO)/src.sha $(GRADE_COPIED) $(GRADE_OWN) $(GRADE_PATCHES) scripts/grade_design.py
+	@$(stamp) $@ $(ECO)/src.sha $(GRADE_COPIED) $(GRADE_OWN) $(GRADE_PATCHES) scripts/grade_design.py make/grade.mk
 
 $(GRADE)/design.json: $(GRADE)/src.sha
 	rm -rf $(GRADE_SRC)
@@ -42,7 +42,7 @@ $(GRADE)/design.json: $(GRADE)/src.sha
 	  patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --forward < $$patch; \
 	done
 	python3 scripts/grade_design.py $(ECO_SRC) $(GRADE_PERIOD_NS) > $(GRADE_SRC)/design.json
-	python3 scripts/grade_design.py $(GRADE_SRC) $(GRADE_PERIOD_NS) --root > $@
+	python3 scripts/grade_design.py $(GRADE_SRC) $(GRADE_PERIOD_NS) --root --sdc $(GRADE_DIR)/constraints/alf_func.sdc > $@
 
 # Synthesis, layout to GDS, and the hand-off views, by the make inside the copy
 grade-synth: grade-src
@@ -83,6 +83,11 @@ grade-equiv: grade-src
 
 grade-stall: grade-src
 	$(grade_make) stall
+
+# Row G2 of the grade's review: the coefficient register's loads are lane L2 registers alone, where its
+# selection meets the lane's data, on the final netlist
+grade-check-coef: grade-final
+	python3 scripts/check_coef_loads.py $(GRADE)/final.v
 
 # Row G1 of the grade's review: the runs whose blocks meet a coefficient write or a CTU switch, on the
 # RTL and on the final netlist

@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("source", help="folder of the copy, with its design.json")
 parser.add_argument("period_ns", type=float, help="period of every clock of the grade")
 parser.add_argument("--root", action="store_true", help="paths from the project's root")
+parser.add_argument("--sdc", action="append", help="the grade's own constraints, from the project's root (with --root)")
 args = parser.parse_args()
 
 design = json.load(open(os.path.join(args.source, "design.json")))
@@ -35,6 +36,6 @@ if args.root:
     bench["defines"] = bench.get("defines", []) + ['CASE_DIR="%s"' % moved("tests/cases")]
     design["model"] = moved(design["model"])
     design["flow"]["config"] = moved(design["flow"]["config"])
-    design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+    design["flow"]["sdc"] = args.sdc or [moved(path) for path in design["flow"]["sdc"]]
 
 print(json.dumps(design, indent=2))
