@@ -144,6 +144,12 @@ is 888.9 ps (1.125 GHz), and ports other than ``pix_*`` and ``ref_*`` get 40%
 of it. In ``shift`` (200 MHz, ``scan_en`` high) every port gets 40% of the
 5 ns period.
 
+Release 2.0 runs ``func`` at 800 ps (1.25 GHz). The ``pix_*`` and ``ref_*``
+budgets stay as in the table, and the other ports get 40% of 800 ps (320 ps).
+Everything else in these notes holds for it unchanged: pins, handshakes, the
+packets and their rules, the latency of each beat and every meeting point
+below.
+
 The reference bus pins lie at the west end of the north and south edges, on M5
 and M7, in the neighbours' bit order: ``ref_*_valid`` first, then data bits 0
 to 511 from west to east. Bit i of ``ref_out_data`` is at the same x as bit i

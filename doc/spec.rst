@@ -8,7 +8,9 @@ sample with the 7x7 diamond of its class and of its CTU's filter set. A fixed
 5x5 filter and the pre-deblocking sample feed each lane as two extra taps. The
 block is hardened flat in ASAP7 at 1.125 GHz with five SRAM macros and about
 50,000 standard cells. The memory fabric's 512-bit reference-fetch bus passes
-through it in two register stages that take no part in filtering.
+through it in two register stages that take no part in filtering. Release 2.0
+is the same block at 1.25 GHz, with two stage boundaries moved inside it
+(see "Release 2.0 at 1.25 GHz").
 
 The RTL, the reference model and the testbench are written from this
 specification. Port timing and the host's rules, with examples, are in the
@@ -697,3 +699,60 @@ side pins stay within their ranges (west between the halos of LB1 and LB0,
 east above CA's halo), in the order that the pin placer gives them after the
 first placement. A later RTL change needs a reason from a report, a review
 or a failing test.
+
+Release 2.0 at 1.25 GHz
+-----------------------
+
+Release 2.0 runs the block at 1.25 GHz (800 ps) in ``func`` for the SoC's
+faster bin. Its function is release 1.1's, bit-exact to the same model, and
+the host sees nothing new. The ports, pins, outline, macros, modes and scan
+chains are release 1.0's, every beat keeps the pipe positions of the table in
+"Pipeline", and a block still reads the coefficient store at the step that
+takes the tenth beat after its first beat. ``pipe_en``, the coefficient
+broadcast and the reference stages gain no stage. The port budgets stay at
+355 ps on ``pix_*`` and 445 ps on ``ref_*``, because the neighbours keep their
+delays, and the other ports get 40% of the period. Scan shift stays at 200 MHz.
+
+Release 1.1's layout, timed at 800 ps, misses by up to 70 ps in the
+classifier's C2 and C3, in every lane stage, on the coefficient register's
+paths into L2 and in the fixed filter. Most of that goes once the logic is
+synthesized and placed for 800 ps. Two stage boundaries move as well, so that
+the stages with the least room get some back, and no stage is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - releases 1.0 and 1.1
+     - release 2.0
+   * - classifier C1
+     - the 24 Laplacians of the beat, each as a magnitude and a sign
+     - also the first carry-save level of each row pair's sum: magnitudes 0
+       to 2 and 3 to 5 of the pair's eight become a sum and a carry row each,
+       and magnitudes 6 and 7 pass (248 flops, 66 fewer)
+   * - classifier C2
+     - adds a pair's eight magnitudes and the count of its negative
+       Laplacians
+     - adds the pair's four carry-save rows, the two passed magnitudes and
+       the count
+   * - lane L2
+     - selects the clipped differences, adds the pairs, selects the 56 Booth
+       rows and reduces each product to a sum and a carry row
+     - registers the 56 Booth rows as they are selected (750 flops a lane,
+       266 more)
+   * - lane L3
+     - compresses 31 rows (two a product, the centre, the correction and the
+       bias) to two in eight 3:2 levels
+     - compresses 59 rows (four a product and the same three) in nine levels
+
+The class is ready at the same step, so the coefficient read stays at the
+tenth beat. Every load of the coefficient register is still in L2, where
+each Booth row's selection meets the pair sum, and L3 reads no coefficient
+bit beyond the correction, as before. The lane keeps its four stages, so each
+output beat leaves in the same cycle as in release 1.1.
+
+The grade's first synthesis at 800 ps gave 30,535 cells (8,537 registers, 466
+more than release 1.0), and 52.6% start utilization in the frozen core. The
+grade's RTL is ``alf_1g25/rtl/``, which the build lays over release 1.1's
+sources.
+
