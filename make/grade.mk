@@ -16,7 +16,9 @@ GRADE_CHECKS := grade-check grade-check-final grade-check-unknown grade-check-sc
 GRADE_COPIED := Makefile make/handoff.mk make/stall.mk $(sort $(wildcard tools/* scripts/* flow/* constraints/*))
 GRADE_OWN := $(sort $(shell find $(GRADE_DIR) -type f 2>/dev/null))
 
-grade_make = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD=$(abspath $(GRADE)) THREADS=$(THREADS)
+# The grade's pin table joins the inputs of every layout stage
+grade_make = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD=$(abspath $(GRADE)) THREADS=$(THREADS) \
+  kit_scripts="flow/kit.tcl flow/settings.tcl flow/release1_pins.txt"
 
 .PHONY: grade grade-src grade-synth grade-place grade-final grade-handoff grade-function grade-layout-early \
   grade-early grade-equiv grade-start grade-families grade-meet-netlist $(GRADE_CHECKS) grade-signoff grade-picture
