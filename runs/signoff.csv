@@ -20,6 +20,27 @@ alf,setup_slack_ns,0.021681
 alf,synth_cells,30147
 alf,timed_endpoints,34964
 alf,wire_length_um,270772
+alf_1g25,bench_cycles,21178
+alf_1g25,bench_drain_waits,705
+alf_1g25,bench_in_samples_per_kcycle,1999
+alf_1g25,bench_stall_falls,3726
+alf_1g25,bench_stall_lines,152
+alf_1g25,bench_stall_longest_lag,1
+alf_1g25,bench_stall_out_beats,18848
+alf_1g25,bench_stall_withheld_pct,49.5
+alf_1g25,cell_area_um2,6275.86
+alf_1g25,core_area_um2,22641.5
+alf_1g25,die_area_um2,23987.1
+alf_1g25,excepted_endpoints,4
+alf_1g25,exceptions,6
+alf_1g25,hold_slack_ns,0.012004
+alf_1g25,max_delays_ns,5.8
+alf_1g25,period_ns,0.8
+alf_1g25,power_mw,63.3255
+alf_1g25,setup_slack_ns,0.024966
+alf_1g25,synth_cells,30530
+alf_1g25,timed_endpoints,36846
+alf_1g25,wire_length_um,284368
 alf_eco1,bench_cycles,21178
 alf_eco1,bench_drain_waits,705
 alf_eco1,bench_in_samples_per_kcycle,1999

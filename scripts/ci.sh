@@ -2,7 +2,8 @@
 # The checks of every landing, each a make target; prints one line per check and the totals
 set -uo pipefail
 
-checks=(model-test function eco-function place check layout-early early equiv)
+checks=(model-test function eco-function grade-function place check layout-early early equiv
+  grade-place grade-check grade-layout-early grade-early grade-equiv)
 passed=0
 failed=0
 for check in "${checks[@]}"; do
