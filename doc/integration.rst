@@ -24,6 +24,14 @@ new cells were removed and the gaps beside them filled again. Its views come fro
 ``build/eco1/handoff/``, made and read back by the same rules, and their
 summary gives the same pin, supply, clock and scan figures as 1.0's.
 
+Release 2.0 runs at 1.25 GHz and has a layout of its own inside the same
+outline, with every pin's layer and rectangle copied from 1.0's final layout,
+which the sign-off's frozen check holds (run record "Release 2.0: the block
+at 1.25 GHz"). The chip places it as it places 1.0, with the same supply
+straps. What differs for the top is the clock and its figures, given in
+"Release 2.0" below. Its views come from ``make grade-handoff`` in
+``build/alf_1g25/handoff/``, with ``alf_func.sdc`` at 800 ps.
+
 Hand-off views
 --------------
 
@@ -252,6 +260,46 @@ to the final layout, then the views, the read-back and the summary. With
 ``BUILD=DIR`` it works on another build folder. The read-back prints one
 ``PASS`` or ``FAIL`` line for each check, and its logs stay in the build
 folder's ``handoff_checks/``.
+
+Release 2.0
+-----------
+
+The top times release 2.0 with its own views and ``alf_func.sdc`` at 800 ps.
+The ``pix_*`` and ``ref_*`` budgets are 1.0's, and the other ports get 320 ps
+(40% of the period). ``alf_shift.sdc`` is 1.0's. The layout figures of
+release 2.0 (L) come from ``make grade-handoff`` and sign-off run GS1 on the
+layout of commit ce1b199:
+
+.. list-table:: Release 2.0 clock insertion in the timing models, rising edge, in ps (L)
+   :header-rows: 1
+
+   * - corner
+     - max at 20 ps input slew
+     - min at 20 ps
+     - max at 60 ps
+     - min at 60 ps
+   * - SS (``alf_top_slow.lib``)
+     - 231.8
+     - 158.8
+     - 241.8
+     - 168.8
+   * - TT (``alf_top_typ.lib``)
+     - 175.9
+     - 120.5
+     - 183.6
+     - 128.2
+   * - FF (``alf_top_fast.lib``)
+     - 143.9
+     - 98.2
+     - 149.7
+     - 104.0
+
+The mean register clock arrival is 216.0 ps at SS, 162.6 ps at TT and 132.9
+ps at FF. The registers spread by 37.1 ps of skew at SS, and the port
+registers lie within 21.6 ps of the mean. The 16 scan chains hold 532 to 534
+flops, 8,537 in all. Static IR drop is 1.06% on ``VDD`` and 0.92% on ``VSS``
+(estimate), with each macro's power scaled with the clock. The pins, supply
+straps and outline are those of the tables above.
 
 Layout figures
 --------------
