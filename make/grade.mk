@@ -13,7 +13,9 @@ GRADE_CONFIG := signoff/alf_1g25.toml
 GRADE_PATCHES ?=
 GRADE_CHECKS := grade-check grade-check-final grade-check-unknown grade-check-scan grade-equiv-final grade-stall \
   grade-meet-netlist grade-check-coef
-GRADE_COPIED := Makefile make/handoff.mk make/stall.mk $(sort $(wildcard tools/* scripts/* flow/* constraints/*))
+# Files only: running the scripts leaves bytecode folders beside them
+GRADE_COPIED := Makefile make/handoff.mk make/stall.mk \
+  $(sort $(shell find tools scripts flow constraints -type f ! -path '*/__pycache__/*'))
 GRADE_OWN := $(sort $(shell find $(GRADE_DIR) -type f 2>/dev/null))
 
 # The grade's pin table joins the inputs of every layout stage
@@ -36,6 +38,7 @@ $(GRADE)/design.json: $(GRADE)/src.sha
 	mkdir -p $(GRADE_SRC)/make
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(GRADE_SRC)/
 	cp -r tools scripts flow constraints Makefile $(GRADE_SRC)/
+	rm -rf $(GRADE_SRC)/scripts/__pycache__
 	cp make/handoff.mk make/stall.mk $(GRADE_SRC)/make/
 	for part in rtl constraints flow; do \
 	  if [ -d $(GRADE_DIR)/$$part ]; then cp -r $(GRADE_DIR)/$$part $(GRADE_SRC)/; fi; \
