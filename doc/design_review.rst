@@ -13,7 +13,9 @@ run in it. A third review, by a reader who had not written it, worked concrete
 cases through the floorplan at 52% utilization (rows N1 to N6) on its first
 build, before sign-off. A fourth, by a reader who had not written it, worked
 cases through the release 1.1 ECO (rows E1 to E7) on its first sign-off. The
-last column names the testbench runs, sign-off checks and run records that
+faster grade of release 2.0 was reviewed as a plan (rows G1 to G5), and its
+re-cut RTL and build by a reader who had not written them (rows G6 to G8).
+The last column names the testbench runs, sign-off checks and run records that
 cover each case, and says how they came out.
 
 .. list-table::
@@ -325,6 +327,81 @@ cover each case, and says how they came out.
      - Both corrected.
      - None needed
 
+   * - G1
+     - A new classifier stage would move the class, and so the coefficient
+       read, from the tenth to the eleventh beat after a block's first beat.
+       The ``meet`` case rewrites a word just before beat 25 of line 70, and
+       block 6 of centre row 65 (first beat 14) must keep the old word; with
+       the read a beat later it takes the new one.
+     - serious
+     - The classifier is re-cut by moving one carry-save level from C2 into
+       C1. The class is ready at the same step.
+     - ``make grade-meet-netlist``: ``meet``, ``midwrite`` and ``ctuwin`` pass
+       on the grade's RTL and final netlist; 3 of 6 fail on a netlist with a
+       class bit tied low (run record "Release 2.0: the block at 1.25 GHz")
+   * - G2
+     - Splitting L2 and carrying Booth digits in a lane register would feed
+       the multipliers from a register one cycle after the coefficient
+       register, so the broadcast would gain a stage.
+     - serious
+     - L2 ends at the Booth rows and keeps every load of the coefficient
+       register; L3 adds the rows with one more 3:2 level and no added
+       latency.
+     - ``make grade-check-coef`` on the final netlist: 739 loads a lane, all
+       L2, each Booth-row bit meeting its lane's L1 data; fails on a copy with
+       a Booth bit held a cycle later. Sign-off timing of L2 and L3 at 800 ps
+       (GS1)
+   * - G3
+     - The frozen core started 1.0 at 51.8% and the floorplan check's band
+       ends at 53%, which leaves about 270 um². A coefficient register copy,
+       a classifier stage and a split L2 together start the grade at 53.4 to
+       53.7%.
+     - serious
+     - Each re-cut's registers were counted before it was chosen. The grade
+       adds 532 flops in the lanes and removes 66 in the classifier, and no
+       copy or stage.
+     - Floorplan check on the first synthesis: 52.6% (``make grade-check``)
+   * - G4
+     - The ``packets`` run resets the block soon after its last checked beat,
+       so a stage after L2 would shorten the room that run leaves.
+     - minor
+     - No stage was added after L2.
+     - ``packets`` passes on the grade's RTL and final netlist (GS1)
+   * - G5
+     - The 40 ps skew goal leaves about 17 ps of useful skew over 1.0's 22.4
+       ps.
+     - note
+     - Kept. No useful skew was needed, and the tree builder's own skew on the
+       grade's placement is 37.1 ps.
+     - Sign-off clock figures (GS1)
+   * - G6
+     - The grade's flow ran the pin placer on its own netlist, which moved 59
+       west and east pins and changed their order, so the grade was no longer
+       a drop-in for 1.0.
+     - serious
+     - The grade's placement script gives every signal pin the layer and
+       rectangle of 1.0's final layout, from a pin table written from 1.0's
+       final DEF.
+     - Sign-off frozen check: failed on G1 (59 pins, 53 order changes),
+       passes 4 of 4 on G2 (GS1)
+   * - G7
+     - ``make grade-src`` stamped every entry of ``scripts/``, folders too, so
+       the bytecode folder that an own check leaves there stopped it on a
+       clean clone, and with it every grade check after 1.0's in ``make
+       signoff``.
+     - serious
+     - The grade's stamp and copy take files only.
+     - ``make grade-src`` with a bytecode folder in ``scripts/`` passes
+   * - G8
+     - A fault build run by hand (``make grade-src ECO_PATCHES=...``) also
+       rewrites 1.1's copy in ``build/eco1/src`` without the RTL patch until
+       the next ``make eco-src`` or ``make grade-src``.
+     - note
+     - The sign-off command plants each fault in a copy of the project, so
+       its runs are unaffected, and the next normal build restores both
+       copies because their stamps include the patch list.
+     - None needed
+
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,
 the macro word widths and coefficient addresses, the 23-bit signed filter
@@ -349,3 +426,15 @@ of a bad header that cuts a coefficient packet, follows a reset or is followed
 by a good one in the same line, and, with the 1.0 bench's runs traced at every
 handshake, the same input and output beats in the same cycles on the 1.0 and
 1.1 RTL and on both final netlists.
+
+The grade's reader found sound, by runs in a scratch copy: the lane's 24-bit
+sum against release 1.0's lane and against the specification's formula over
+800,000 cycles of random and extreme inputs (0 mismatches; the sum stays
+within 23 bits signed), the classifier's pair sums and coefficient address
+against 1.0's over 1,000,000 cycles and, for the pair sums, a bounded proof of
+three steps (the lane's bounded proof did not finish in 1,500 s), every
+input acceptance, output transfer and coefficient read of all twelve bench
+runs in the same cycle on the grade's RTL as on 1.1's, the register counts
+(+266 a lane, -66 in C1), the copy that ``make grade-src`` writes, and the
+application of all 16 fault patches to it.
+

@@ -193,7 +193,11 @@ The review rows of the plan each have a check:
 - G4 (latency): the lane keeps four stages and the ``packets`` run passes.
 
 Equivalence of the final netlist with the grade's RTL is ``make
-grade-equiv-final`` and sign-off's ``equiv`` and ``rtl`` checks.
+grade-equiv-final`` and sign-off's ``equiv`` and ``rtl`` checks. The review of
+the re-cuts (design review rows G6 to G8) compared the re-cut modules with
+1.0's in scratch simulations and found every input acceptance, output
+transfer and coefficient read of the twelve runs in the same cycle as on
+1.1's RTL. The bench itself checks values and order, not cycles.
 
 Constraints and flow
 --------------------
