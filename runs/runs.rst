@@ -1,8 +1,10 @@
 Runs
 ====
 
-Every run below is of the same RTL, which has not changed since commit
-15c9918. Synthesis ran from commit 1dfc661. R0 repaired the placement that
+Every run of release 1.0 below is of the same RTL, which has not changed
+since commit 15c9918. The runs of release 1.1 use its patched RTL, and the
+runs of release 2.0 from G1 on the grade's RTL of commit 2798ba4, after the
+trials GX0 to GX2. Synthesis ran from commit 1dfc661. R0 repaired the placement that
 1dfc661's flow gives, with a script of its own. R1 to R7 ran on the layout flow
 while it was being written, and R8 to R16 on the flow as committed in 1ffa5ba.
 R8 to R14 used earlier values of two of its settings (the macro clock reach
@@ -448,6 +450,81 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 0
      - \-
      - each draw PASS with 0 judged markers
+   * - GS0
+     - 1fc2b39
+     - 1.1's final layout at 800 ps
+     - -69.9
+     - \-
+     - +9.9
+     - \-
+     - \-
+     - \-
+     - starting table of the grade (laypnr extraction): 907 of 17,487 endpoints
+       fail setup, hold passes; see the record of release 2.0
+   * - GX0
+     - 1fc2b39
+     - placement repair at 800 ps
+     - +16.6
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1.1's RTL synthesized for 800 ps: 30,791 cells, 11,046.2 um², 52.1%;
+       no re-cut needed to start
+   * - GX1
+     - 1fc2b39
+     - final (flow's report)
+     - +13.5
+     - 0.0
+     - +10.1
+     - \-
+     - \-
+     - \-
+     - L2 ends at the Booth rows: 30,598 cells, 11,141.1 um², 52.6%; +19.1 ps
+       after placement repair
+   * - GX2
+     - 1fc2b39
+     - final (flow's report)
+     - +19.9
+     - 0.0
+     - +10.0
+     - \-
+     - \-
+     - \-
+     - GX1 and the classifier re-cut: 30,470 cells, 11,123.3 um², 52.5%;
+       kept (commit 2798ba4)
+   * - G1
+     - 2798ba4
+     - full sign-off of the grade
+     - +25.2
+     - \-
+     - +3.6
+     - \-
+     - 0
+     - 12,633
+     - SIGNOFF FAIL, 29 passed: frozen failed on 59 moved pins; 63.1 mW
+   * - GS1
+     - ce1b199
+     - full sign-off of the grade (``alf_1g25``)
+     - +25.0
+     - \-
+     - +12.0
+     - 10
+     - 0
+     - 12,700
+     - pins from 1.0's pin table: SIGNOFF PASS, 30 checks with frozen and 17
+       faults, recorded in runs/signoff.csv; 63.3 mW
+   * - GD1, GD2
+     - ce1b199
+     - decks check of the grade, seeds 1 and 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - each draw PASS with 0 judged markers (31,524 and 32,903 stock markers)
 
 How the figures were taken
 --------------------------
@@ -490,6 +567,8 @@ outline: the floorplan candidates (F1 to F4), the hold margin on the
 reference inputs (R18, R19), the closure with the clean build and the
 release run (L1, L2, S3, S4, REL1), and the hand-off read-back. Release 1.1:
 the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
+Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1 and the decks
+draws).
 
 Full sign-off
 -------------
