@@ -150,8 +150,11 @@ families by up to 20 ps (the coefficient register's paths went from +19.1 to
 +41.0 with no change to them), so we read the table by stage rather than by
 its last digit. Both re-cuts keep every stage inside the budget with room at
 the same area, and together they gave the better final report, so both
-stand. Counted against the frozen core, the two add 466 registers and 80 um²
-of synthesized cells, and the grade starts at 52.6% (the band ends at 53%).
+stand. Together they add 466 registers and 80 um² of synthesized area to
+1.1's RTL synthesized for 800 ps. Counted against the frozen core, the
+grade's cells take 5,477.0 um² at the floorplan, 175 um² more than 1.0's
+5,301.8 and inside the 270 um² that the core leaves, and the grade starts at
+52.6% (the band ends at 53%).
 No copy of the coefficient register and no stage after L2 was added, since no
 report asked for one.
 
