@@ -332,6 +332,37 @@ seeds 1 and 2 on the RTL and the final netlist (152 lines, 18,848 beats,
 49.5% and 49.1% withheld, longest lag 1 cycle), the G1 runs on both, and the
 G2 query.
 
+Clean build, release run and deck draws
+---------------------------------------
+
+GS2 ran ``make signoff`` on a clean clone of commit 9f88147 with an empty
+``HOME`` (46.4 minutes). It rebuilt all three levels from the RTL and signed
+each off with its own checks::
+
+   SIGNOFF PASS alf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 6 own checks passed
+   SIGNOFF PASS alf_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 5 own checks passed
+   SIGNOFF PASS alf_1g25: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 8 own checks passed
+
+The final DEFs of 1.0, 1.1 and the grade came out byte-identical to S3's,
+E1's and GS1's, and the grade's record check passed against GS1's figures. The
+lock is not applicable in a clone that stands alone. GREL1, ``signoff run
+signoff/alf_1g25.toml --release`` on commit 3f0ff83 (the same layout), gave
+SIGNOFF PASS with 31 checks, the lock included.
+
+The DRC deck reads 50 of the die's 247 windows a draw. Besides GS1's draw, six
+draws of the decks group with ``--seed`` 1 to 6 (GD1 to GD6, each with its own
+``--out``) passed DRC and LVS with 0 judged markers, and 31,524, 32,903,
+32,864, 32,725, 30,326 and 32,684 markers in the stock-block rules. No marker
+needed a fix.
+
+The views come from ``make grade-handoff`` in ``build/alf_1g25/handoff/`` and
+were read back like 1.0's: the abstract linked with the netlist, Liberty and
+SPEF of each corner against the netlist, and the GDS against the abstract, all
+PASS. The summary's pin and supply lines equal 1.0's.
+
 Power
 -----
 

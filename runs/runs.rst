@@ -515,16 +515,39 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 12,700
      - pins from 1.0's pin table: SIGNOFF PASS, 30 checks with frozen and 17
        faults, recorded in runs/signoff.csv; 63.3 mW
-   * - GD1, GD2
+   * - GD1 to GD6
      - ce1b199
-     - decks check of the grade, seeds 1 and 2
+     - decks check of the grade, seeds 1 to 6
      - \-
      - \-
      - \-
      - \-
      - 0
      - \-
-     - each draw PASS with 0 judged markers (31,524 and 32,903 stock markers)
+     - each draw PASS with 0 judged markers (31,524, 32,903, 32,864, 32,725,
+       30,326 and 32,684 stock markers)
+   * - GS2
+     - 9f88147
+     - ``make signoff`` on a clean clone, three levels
+     - +25.0
+     - \-
+     - +12.0
+     - 10
+     - 0
+     - 12,700
+     - 1.0, 1.1 and 2.0 each SIGNOFF PASS with every own check (6, 5 and 8),
+       final DEFs byte-identical to S3's, E1's and GS1's; 46.4 min
+   * - GREL1
+     - 3f0ff83
+     - ``signoff run --release`` of the grade
+     - +25.0
+     - \-
+     - +12.0
+     - 10
+     - 0
+     - 12,700
+     - release bars, nothing open: SIGNOFF PASS, 31 checks with the lock,
+       frozen and all 17 faults
 
 How the figures were taken
 --------------------------
@@ -567,8 +590,8 @@ outline: the floorplan candidates (F1 to F4), the hold margin on the
 reference inputs (R18, R19), the closure with the clean build and the
 release run (L1, L2, S3, S4, REL1), and the hand-off read-back. Release 1.1:
 the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
-Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1 and the decks
-draws).
+Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1, GD1 to GD6,
+GS2 and GREL1).
 
 Full sign-off
 -------------
