@@ -459,7 +459,7 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - \-
      - \-
-     - starting table of the grade (laypnr extraction): 907 of 17,487 endpoints
+     - starting table of the grade (the layout tool's extraction): 907 of 17,487 endpoints
        fail setup, hold passes; see the record of release 2.0
    * - GX0
      - 1fc2b39
