@@ -160,13 +160,14 @@ check-final: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final $(run_check) scripts/check_floorplan.tcl
 
 # Sign-off: every stage to GDS and the views, the sign-off command, then our own checks; then the same
-# for the ECO of release 1.1 on that database (make/eco.mk) and for the 1.25 GHz grade of release 2.0
-# (make/grade.mk)
-signoff: final handoff eco-handoff eco-synth grade-handoff
+# for the ECO of release 1.1 on that database (make/eco.mk), for the 1.25 GHz grade of release 2.0
+# (make/grade.mk) and for the grade with spare cells of release 2.1 (make/spare.mk)
+signoff: final handoff eco-handoff eco-synth grade-handoff spare-handoff
 	status=0; \
 	SIGNOFF_RUN="$(run_signoff)" scripts/signoff.sh || status=1; \
 	SIGNOFF_RUN="$(run_signoff_eco)" SIGNOFF_LOG=build/signoff_eco1 SIGNOFF_CHECKS="$(ECO_CHECKS)" scripts/signoff.sh || status=1; \
 	SIGNOFF_RUN="$(run_signoff_grade)" SIGNOFF_LOG=build/signoff_grade SIGNOFF_CHECKS="$(GRADE_CHECKS)" scripts/signoff.sh || status=1; \
+	SIGNOFF_RUN="$(run_signoff_spare)" SIGNOFF_LOG=build/signoff_spare SIGNOFF_CHECKS="$(SPARE_CHECKS)" scripts/signoff.sh || status=1; \
 	exit $$status
 
 # Timing, electrical and clock checks alone, on the final layout

@@ -76,6 +76,12 @@ set families {
   "pipe_en to clock gates and macro enables" "other clock gate enables" "ports" "macro paths" "fixed filter"
 }
 
+# Setup endpoints for the spare check, when ENDPOINTS names a file: family, instance (or port) and slack
+set endpoints ""
+if {[info exists ::env(ENDPOINTS)]} {
+  set endpoints [open $::env(ENDPOINTS) w]
+}
+
 # Every endpoint's worst path, so that families that pass show their least slack too
 foreach {check corner} {max slow min fast} {
   set paths [find_timing_paths -path_delay $check -scenes $corner -group_path_count 10000000 \
@@ -88,6 +94,13 @@ foreach {check corner} {max slow min fast} {
   foreach path $paths {
     set name [family [$path startpoint] [$path endpoint]]
     set slack [expr {[$path slack] * 1e12}]
+    if {$endpoints ne "" && $check eq "max"} {
+      set owner [$path endpoint]
+      if {![get_property $owner is_port]} {
+        set owner [$owner instance]
+      }
+      puts $endpoints [format "%s\t%s\t%.1f" $name [get_full_name $owner] $slack]
+    }
     incr total($name)
     if {![info exists count($name)]} {
       set count($name) 0
@@ -118,4 +131,7 @@ foreach {check corner} {max slow min fast} {
     puts [format "FAMILY %s | %s | %d | %d | %.1f | %s" $kind $name $count($name) $total($name) $worst($name) $worst_path($name)]
   }
   puts "WORST $kind [format %.1f [worst_slack -$check]]"
+}
+if {$endpoints ne ""} {
+  close $endpoints
 }
