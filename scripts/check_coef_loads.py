@@ -17,6 +17,7 @@ STAGE_NAME = re.compile(r"g_lane\[(\d+)\]\.u_lane\.u_l(\d+)\.")
 BIT_NAME = re.compile(r"group_q\[(\d+)\]")
 SCAN_PINS = ("SI", "SE")
 SCAN_IN = "SI"
+SCAN_OUT = "scan_out"
 SHOWN = 8
 
 
@@ -594,6 +595,7 @@ def run(options):
     loads_of = {}
     reached_by = {}
     scan_loads = 0
+    scan_outputs = 0
     for index in coefficient:
         outputs = [net for _, net in graph.outputs[index]]
         reached = graph.reach(outputs)
@@ -601,6 +603,10 @@ def run(options):
         for load in reached:
             if load[0] != "port" and load[1] == SCAN_IN:
                 scan_loads += 1
+                continue
+            # A chain may end on a coefficient flop, whose output then also drives the chain's scan output
+            if load[0] == "port" and load[1].startswith(SCAN_OUT):
+                scan_outputs += 1
                 continue
             kept.add(load)
             reached_by.setdefault(load[0] if load[0] != "port" else load, set()).add(index)
@@ -626,7 +632,8 @@ def run(options):
     unloaded = [index for index in coefficient if not loads_of[index]]
     counts = ", ".join("lane %d: %d" % (lane, len(registers.get(lane, ()))) for lane in sorted(lanes))
     report.result(1, not wrong, "every load of the coefficient register is a lane L2 register (%s; %d scan-in "
-                  "pins left out; %d flops without loads)" % (counts, scan_loads, len(unloaded)),
+                  "pins and %d scan outputs left out; %d flops without loads)" % (
+                      counts, scan_loads, scan_outputs, len(unloaded)),
                   sorted(wrong) + ["no loads: %s" % netlist.instances[index].name for index in unloaded])
 
     # 2. every lane has loads
