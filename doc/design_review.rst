@@ -15,6 +15,9 @@ build, before sign-off. A fourth, by a reader who had not written it, worked
 cases through the release 1.1 ECO (rows E1 to E7) on its first sign-off. The
 faster grade of release 2.0 was reviewed as a plan (rows G1 to G5), and its
 re-cut RTL and build by a reader who had not written them (rows G6 to G8).
+The spare cells of release 2.1 were reviewed as a plan by two readers who had
+no part in it (rows SP1 to SP7, numbered so beside the second review's S1 to
+S5).
 The last column names the testbench runs, sign-off checks and run records that
 cover each case, and says how they came out.
 
@@ -401,6 +404,78 @@ cover each case, and says how they came out.
        its runs are unaffected, and the next normal build restores both
        copies because their stamps include the patch list.
      - None needed
+   * - SP1
+     - The floorplan and scan check counts every DFF cell as a flop without
+       scan, so plain spare flops fail the placed and final DEFs ("80 flops
+       or latches have no scan input"), and a plain flop that a fix puts to
+       use can never join a chain.
+     - serious
+     - Spare flops are SDFHx1, the design's own scan flop, with clock, scan
+       enable and scan input tied low. They are created after the chains are
+       stitched, and the stitcher and the floorplan and scan check leave
+       cells named ``spare_*`` out, each with its reason in the script.
+     - Floorplan and scan check on 2.1's floorplan, placed and final DEFs:
+       pass, 8,537 scan flops in 16 chains of 533 to 534. Scan shift of 16
+       chains: pass. Spare check: 0 spares in a chain (SS1)
+   * - SP2
+     - The rows outside the macro halos hold about 15,100 um². A 20 um grid
+       clipped to them leaves 30 to 57 points by its offset, misses the
+       channel between CB and CA for most offsets, and leaves logic 22 to
+       31 um from a cluster.
+     - serious
+     - The places are computed on the free rows: one in each macro channel,
+       then each at the free spot farthest from those placed. The bar is
+       20 um between cell centres.
+     - Spare check: every logic cell within 18.7 um of a full cluster on the
+       final layout (SS1); a copy with one spare removed fails (25.6 um)
+   * - SP3
+     - Release 1.1's header fix needs about 16 two-input gates, more than the
+       first cluster's 14, so it spans two clusters, the second up to 36 um
+       away, which costs about 35 ps at SS against 2.0's +25 ps. The cluster
+       had no hold delay cell.
+     - serious
+     - AND4x1, OR4x1 and HB1xp67 join the cluster (about 20 two-input
+       gates, 2.22 um²). Spares serve paths with room, and the run record
+       lists each family's slack beside the distance to the second nearest
+       cluster.
+     - Spare check: 40 clusters of the 18-cell mix. Run record of 2.1,
+       family table: the classifier, fixed filter, lane and input families
+       leave no room for a spare fix at 0.800 ns
+   * - SP4
+     - The floorplan check holds the 52% band on the floorplan DEF, before
+       the spares exist, so a count that left 53% would pass unnoticed.
+     - minor
+     - The count is set in the flow's settings (40), and the spare check adds
+       the spare area to the floorplan figure and holds it to 53.0%.
+     - Spare check: 52.56% without and 52.95% with the spares (SS1); a
+       floorplan copy over 53% fails
+   * - SP5
+     - The skew plan named no means, and the tree builder had given 37.1 ps
+       on 2.0 against its 30 ps limit, with 24.5 ps on a layout that differed
+       only in its pins.
+     - minor
+     - The arrivals of 2.0's tree named the causes (macro clock taps on
+       balanced upper nets, about 16 ps; the builder's own spread at its
+       limit, 19 ps). 2.1's tree is asked for 20 ps and each macro's clock
+       buffer joins a tree net within 40 um.
+     - Sign-off clock skew goal: 30.2 ps with 2.0's settings on 2.1's
+       placement (SX1), 19.9 ps with 2.1's (SX2, SS1)
+   * - SP6
+     - The plan's reason for placing the pins at the floorplan was wrong:
+       the first placement skips the pins and the chains are stitched by
+       position, so 2.0's chains never saw the pin placer's pins.
+     - note
+     - Reason corrected: every stage's DEF and the floorplan check read the
+       pins that ship.
+     - Floorplan check on 2.1's floorplan DEF: pass, 0 pins misplaced
+   * - SP7
+     - A flop whose clock pin is tied may be reported as an unclocked
+       register by the timing checks.
+     - note
+     - None in the plan; an early sign-off run on a placed DEF with spares
+       comes before routing.
+     - SP0 (early run on the first placed DEF with spares): 5 of 5 checks
+       pass, none reports the spare flops. CI runs the same on every landing
 
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,
@@ -438,3 +513,8 @@ runs in the same cycle on the grade's RTL as on 1.1's, the register counts
 (+266 a lane, -66 in C1), the copy that ``make grade-src`` writes, and the
 application of all 16 fault patches to it.
 
+The spare cell readers found sound: the cluster areas from the LVT LEF, 2.0's
+start of 52.56% and the 99 um² to the band's end, tie nets of 30 to 40 pins
+(the build has 42) and about 25 fF with no fanout or capacitance limit in the
+kit or the SDC, dont_touch on the combinational and tie spares with the flops
+left free, and leakage, IR drop and SLVT share moved by a negligible amount.

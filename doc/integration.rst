@@ -32,6 +32,14 @@ straps. What differs for the top is the clock and its figures, given in
 "Release 2.0" below. Its views come from ``make grade-handoff`` in
 ``build/alf_1g25/handoff/``, with ``alf_func.sdc`` at 800 ps.
 
+Release 2.1 is release 2.0's netlist laid out again with 40 clusters of
+spare cells, so that a later fix of a few gates changes metal and vias only.
+Its outline, pins, supply straps, constraints and modes are 2.0's, and the
+chip places it as it places 1.0. Its figures are given in "Release 2.1"
+below, and its views come from ``make spare-handoff`` in
+``build/alf_1g25_spare/handoff/``, with the spare list ``spares.txt`` beside
+the other views.
+
 Hand-off views
 --------------
 
@@ -300,6 +308,69 @@ registers lie within 21.6 ps of the mean. The 16 scan chains hold 532 to 534
 flops, 8,537 in all. Static IR drop is 1.06% on ``VDD`` and 0.92% on ``VSS``
 (estimate), with each macro's power scaled with the clock. The pins, supply
 straps and outline are those of the tables above.
+
+Release 2.1
+-----------
+
+Release 2.1 is timed like release 2.0, with the same SDCs. Its layout
+figures (L) come from ``make spare-handoff`` and sign-off run SS1 on the
+layout of commit 4f5a081:
+
+.. list-table:: Release 2.1 clock insertion in the timing models, rising edge, in ps (L)
+   :header-rows: 1
+
+   * - corner
+     - max at 20 ps input slew
+     - min at 20 ps
+     - max at 60 ps
+     - min at 60 ps
+   * - SS (``alf_top_slow.lib``)
+     - 239.0
+     - 183.1
+     - 249.0
+     - 193.1
+   * - TT (``alf_top_typ.lib``)
+     - 183.8
+     - 136.7
+     - 191.4
+     - 144.4
+   * - FF (``alf_top_fast.lib``)
+     - 152.2
+     - 110.2
+     - 157.8
+     - 115.8
+
+SS1_CLOCK_LINE The 16 scan chains hold 533 to 534 flops, 8,537 in all, and
+no spare.
+
+Each spare cluster holds 18 LVT cells on four rows within about 4.4 x 2.4 um:
+two INVx2, a BUFx2, an HB1xp67 hold delay cell, two NAND2x1, two NOR2x1,
+AND4x1, OR4x1, AOI22x1, OAI22x1, AO22x1, XOR2x1, two SDFHx1 scan flops, a
+TIELOx1 and a TIEHIx1, about 20 two-input gates of logic. Cluster 00 stands
+in the channel between LB0 and LB1 (about x 18.7, y 63.1 um), cluster 01 in
+the channel between CB and CA beside both coefficient read registers (about
+x 162.7, y 63.1 um), and the other 38 are spread so that every logic cell
+lies within 18.7 um of a full cluster. ``spares.txt`` lists every spare
+instance (``spare_NN_ROLE``) with its cell, place and orientation. Every
+spare input, the flops' clock, scan enable and scan input included, is tied
+to its cluster's ``spare_NN_low`` net from the cluster's TIELOx1, and no
+output is connected, so the spares do not switch and draw leakage alone.
+
+A metal-only change uses them as follows. It is written as a script on the
+final database, as release 1.1's ECO was, and moves and resizes no cell. Each
+input pin that the fix needs is taken off ``spare_NN_low`` and joined to its
+signal net, the output to its load, and only the touched nets are routed
+again, with an incremental global route and the detailed router; fill and the
+other cells stay where they are. A spare flop that is put to use gets its
+clock from a leaf net of the tree near by, its scan enable from ``scan_en``,
+and joins a chain by metal, with the chain list and the shift simulation
+updated. The tree is not balanced again, so the sign-off's skew and hold
+checks judge the added sink. The wire to a cluster costs about 0.85 ps per
+um at SS, and the run record of release 2.1 lists each path family's slack
+and its distance to the second nearest cluster: the classifier, fixed filter
+and lane families at 800 ps have no room for a spare fix, while the control
+units, ``pipe_en``, the window and the macro paths have. The change then has
+its own sign-off configuration with a ``[frozen]`` table on 2.1's final DEF.
 
 Layout figures
 --------------

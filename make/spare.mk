@@ -112,6 +112,12 @@ spare-families: spare-final
 	grep -E '^(FAMIL|WORST)' $(SPARE)/families_$(FAMILY_STAGE).log | tee $(SPARE)/families_$(FAMILY_STAGE).txt
 	python3 scripts/check_spares.py $(spare_files) --endpoints $(SPARE)/endpoints_$(FAMILY_STAGE).txt | tee $(SPARE)/spare_reach.txt
 
+# Clock arrivals at SS by group of sinks, at a stage of 2.1 (FAMILY_STAGE)
+spare-clock: spare-final
+	PARASITICS=$(if $(filter place repair cts,$(FAMILY_STAGE)),placement,extracted) LAYOUT=$(SPARE)/$(FAMILY_STAGE).odb \
+	  SDC=$(GRADE_DIR)/constraints/alf_func.sdc $(run_clock_arrivals) > $(SPARE)/clock_$(FAMILY_STAGE).log
+	grep -E '^(GROUP|UNCLOCKED|SKEW|SINK)' $(SPARE)/clock_$(FAMILY_STAGE).log | tee $(SPARE)/clock_$(FAMILY_STAGE).txt
+
 # Sign-off of 2.1 and its own checks
 spare-signoff: spare-handoff
 	SIGNOFF_RUN="$(run_signoff_spare)" SIGNOFF_LOG=build/signoff_spare SIGNOFF_CHECKS="$(SPARE_CHECKS)" scripts/signoff.sh

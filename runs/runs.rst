@@ -4,7 +4,8 @@ Runs
 Every run of release 1.0 below is of the same RTL, which has not changed
 since commit 15c9918. The runs of release 1.1 use its patched RTL, and the
 runs of release 2.0 from G1 on the grade's RTL of commit 2798ba4, after the
-trials GX0 to GX2. Synthesis ran from commit 1dfc661. R0 repaired the placement that
+trials GX0 to GX2, and those of release 2.1 on the same RTL and 2.0's
+synthesized netlist. Synthesis ran from commit 1dfc661. R0 repaired the placement that
 1dfc661's flow gives, with a script of its own. R1 to R7 ran on the layout flow
 while it was being written, and R8 to R16 on the flow as committed in 1ffa5ba.
 R8 to R14 used earlier values of two of its settings (the macro clock reach
@@ -548,7 +549,51 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 12,700
      - release bars, nothing open: SIGNOFF PASS, 31 checks with the lock,
        frozen and all 17 faults
-
+   * - SP0
+     - 91d4921
+     - placement of 2.1 with spares, early sign-off run
+     - -25.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 40 clusters, 720 spares; ``--early`` on the placed DEF: 5 of 5 checks
+       pass, no unclocked register reported; setup before repair
+   * - SX1
+     - 91d4921, without ``settings_cts.patch``
+     - sign-off clocks, slack, electrical on 2.1
+     - +29.8
+     - \-
+     - +10.5
+     - \-
+     - \-
+     - \-
+     - 2.0's tree settings on 2.1's placement: skew 30.2 ps, insertion 220.2
+       ps, port registers 15.4 ps
+   * - SX2
+     - 91d4921
+     - sign-off clocks, slack, electrical on 2.1
+     - +23.8
+     - \-
+     - +10.8
+     - 1
+     - \-
+     - \-
+     - tree limit 20 ps, macro taps within 40 um: skew 19.9 ps, insertion
+       236.0 ps, port registers 8.5 ps; flow's final report +19.9 / +11.4
+   * - SS1
+     - 4f5a081
+     - full sign-off of 2.1 (``alf_1g25_spare``)
+     - +23.8
+     - \-
+     - +10.8
+     - 1
+     - 0
+     - 12,713
+     - SX2's layout: SIGNOFF PASS, 30 checks with frozen and 17 faults,
+       recorded in runs/signoff.csv, and all 9 own checks; 63.4 mW
+SPARE_ROWS
 How the figures were taken
 --------------------------
 
@@ -591,7 +636,8 @@ reference inputs (R18, R19), the closure with the clean build and the
 release run (L1, L2, S3, S4, REL1), and the hand-off read-back. Release 1.1:
 the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
 Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1, GD1 to GD6,
-GS2 and GREL1).
+GS2 and GREL1). Release 2.1: the 1.25 GHz grade with spare cells (SP0, SX1,
+SX2, SS1, SS2, SREL1 and SD1 to SD6).
 
 Full sign-off
 -------------
