@@ -340,7 +340,10 @@ layout of commit 4f5a081:
      - 157.8
      - 115.8
 
-SS1_CLOCK_LINE The 16 scan chains hold 533 to 534 flops, 8,537 in all, and
+The mean register clock arrival is 236.0 ps at SS, 176.6 ps at TT and 143.1
+ps at FF. The registers spread by 19.9 ps of skew at SS, and the port
+registers lie within 8.5 ps of the mean. Static IR drop is 1.06% on ``VDD``
+and 0.91% on ``VSS`` (estimate). The 16 scan chains hold 533 to 534 flops, 8,537 in all, and
 no spare.
 
 Each spare cluster holds 18 LVT cells on four rows within about 4.4 x 2.4 um:

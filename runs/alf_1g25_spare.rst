@@ -7,7 +7,7 @@ vias only (level ``alf_1g25_spare``, configuration
 ``signoff/alf_1g25_spare.toml``). The RTL, the synthesized netlist, the
 constraints, ports, pins, outline, macros, modes and the 16 scan chains' flops
 are 2.0's. ``make spare-src`` copies 2.0's sources and lays the layout's own
-files from ``alf_1g25_spare/`` over them, with five small patches:
+files from ``alf_1g25_spare/`` over them, with six small patches:
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +104,12 @@ reads the final DEF and netlist, the floorplan DEF and the chain list::
    Scan: 8537 flops in the chains, 0 of them spares
    SPARE CHECK PASSED
 
-It was seen to fail on two bad copies that ``scripts/check_spares_bad.py``
-writes from the final DEF and netlist. With ``spare_17_xor`` removed::
+It was seen to fail (exit 1) on two bad copies that
+``scripts/check_spares_bad.py`` writes from SS1's final DEF and netlist. With
+``spare_17_xor`` removed::
 
    MISS: spare_17_xor is in the netlist but not in the layout
-   MISS: logic cell clkbuf_leaf_3__09510_ is 25.6 um from the nearest full cluster
+   MISS: logic cell u_coef_store.u_word.g_group[0].group_q[42]$_DFF_P_ is 25.6 um from the nearest full cluster
    SPARE CHECK FAILED: 2 misses
 
 and with ``spare_05_flop_1/SE`` taken off its tie net::
@@ -284,13 +285,12 @@ nearest full cluster, since a fix may need more than one cluster. The wire to
 a spare costs about 0.85 ps per um at SS (about 5 ps per fF on an LVT gate and
 0.17 fF per um), and the last column is what is left for the fix's own gates
 at the family's farthest endpoint. One LVT gate takes 25 to 45 ps at SS in the
-final reports, so the classifier, fixed filter, lane and input families have
-no room for a spare fix at 0.800 ns and need new base layers, while
-``u_window``, ``pipe_en``, the macro paths, lane L2 and the control units have.
-Families with more than 100 ps of slack (lane L2 at +138.4, the line buffers,
-the reference stages, the flow and output control, the classifier's stores)
-are left out of the table; their endpoints lie within 10.5 to 44.1 um of a
-second cluster.
+final reports, so the classifier stages, the fixed filter, lanes L1, L3 and
+L4, the coefficient register to the lanes, the ports and the input and
+coefficient store units (under 22 ps left) have no room for a spare fix at
+0.800 ns and need new base layers, while ``u_window`` (+44 ps left),
+``pipe_en``, the macro paths, lane L2 and the control units have.
+Every family of the grade is listed, the units' other registers by unit.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +397,96 @@ second cluster.
      - 44.1 / 29.0
      - 37
      - +58
+   * - lane L2
+     - 1,540
+     - +138.4
+     - 23.8 / 15.5
+     - 20
+     - +118
+   * - other, into ``u_linebuf``
+     - 1,818
+     - +204.2
+     - 44.1 / 17.9
+     - 37
+     - +167
+   * - other, into top-level registers
+     - 14
+     - +314.1
+     - 19.4 / 18.6
+     - 16
+     - +298
+   * - classifier, into ``u_store``
+     - 620
+     - +315.4
+     - 21.6 / 15.9
+     - 18
+     - +297
+   * - classifier, into ``u_prev``
+     - 280
+     - +381.9
+     - 19.2 / 15.4
+     - 16
+     - +366
+   * - other, into ``u_output``
+     - 42
+     - +482.5
+     - 19.3 / 17.3
+     - 16
+     - +466
+   * - other clock gate enables
+     - 21
+     - +526.5
+     - 40.8 / 15.9
+     - 35
+     - +492
+   * - other, into ``u_sync``
+     - 2
+     - +533.5
+     - 15.6 / 15.6
+     - 13
+     - +520
+   * - classifier, into ``u_fix_class``
+     - 10
+     - +556.1
+     - 10.5 / 9.9
+     - 9
+     - +547
+   * - other, into ``u_ref_stage1``
+     - 510
+     - +578.5
+     - 18.8 / 14.1
+     - 16
+     - +563
+   * - other, into ``u_ref_stage2``
+     - 1,022
+     - +599.1
+     - 17.7 / 13.5
+     - 15
+     - +584
+   * - classifier, into ``u_pr_tags``
+     - 18
+     - +610.7
+     - 17.5 / 16.3
+     - 15
+     - +596
+   * - classifier, into ``u_c3_prev``
+     - 58
+     - +615.7
+     - 17.6 / 13.7
+     - 15
+     - +601
+   * - other, into ``u_classifier``
+     - 2
+     - +643.3
+     - 13.4 / 13.1
+     - 11
+     - +632
+   * - other, into ``u_flow``
+     - 1
+     - +649.1
+     - 14.2 / 14.2
+     - 12
+     - +637
 
 Macro endpoints are measured from the macro's centre, not its pin, so the
 macro paths' distances are too large.
