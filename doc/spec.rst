@@ -10,7 +10,8 @@ block is hardened flat in ASAP7 at 1.125 GHz with five SRAM macros and about
 50,000 standard cells. The memory fabric's 512-bit reference-fetch bus passes
 through it in two register stages that take no part in filtering. Release 2.0
 is the same block at 1.25 GHz, with two stage boundaries moved inside it
-(see "Release 2.0 at 1.25 GHz").
+(see "Release 2.0 at 1.25 GHz"), and release 2.1 is that block with spare
+cells in its base layers (see "Release 2.1 with spare cells").
 
 The RTL, the reference model and the testbench are written from this
 specification. Port timing and the host's rules, with examples, are in the
@@ -751,8 +752,28 @@ each Booth row's selection meets the pair sum, and L3 reads no coefficient
 bit beyond the correction, as before. The lane keeps its four stages, so each
 output beat leaves in the same cycle as in release 1.1.
 
-The grade's first synthesis at 800 ps gave 30,535 cells (8,537 registers, 466
+The grade's first synthesis at 800 ps gave 30,535 cells by its log (30,530
+by the sign-off command's count of the same netlist; 8,537 registers, 466
 more than release 1.0), and 52.6% start utilization in the frozen core. The
 grade's RTL is ``alf_1g25/rtl/``, which the build lays over release 1.1's
 sources.
 
+Release 2.1 with spare cells
+----------------------------
+
+Release 2.1 is release 2.0's netlist laid out again with spare cells, so that
+a fix of a few gates found after the base layers are made changes metal and
+vias only. Function, timing constraints, ports, pins, outline, macros, modes
+and the scan chains' flops are release 2.0's.
+
+The layout holds 40 clusters of 18 LVT cells each: two INVx2, a BUFx2, an
+HB1xp67 hold delay cell, two NAND2x1, two NOR2x1, AND4x1, OR4x1, AOI22x1,
+OAI22x1, AO22x1, XOR2x1, two SDFHx1 and a TIELOx1 and TIEHIx1, about 20
+two-input gates of logic and 2.22 um². The spare flops are the design's own
+scan flop, so a flop put to use can join a chain in metal. Every spare input
+is tied low by its cluster's tie cell and no spare output has a load, so the
+spares do not switch. No spare stands in a scan chain. One cluster stands in
+each macro channel (LB0 to LB1, CB to CA), and every logic cell lies within
+20 um, between cell centres, of a full cluster. With the spares counted, the
+start utilization stays at or below 53.0%, the end of the floorplan check's
+band.
