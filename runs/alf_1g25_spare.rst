@@ -566,7 +566,33 @@ SS1 puts the workload's power at 63.4 mW (estimate), against 63.3 mW for
 mW of leakage (2.0: 0.7 mW). The spares do not switch, so they add only
 leakage, and the tighter tree adds clock power.
 
-CLEAN_AND_DECKS
+Clean build, release run and deck draws
+---------------------------------------
+
+SS2_PARAGRAPH
+
+SREL1, ``signoff run signoff/alf_1g25_spare.toml --release`` on commit c96f889
+(SS1's layout), gave SIGNOFF PASS with 31 checks, the lock and the record
+against SS1's figures included::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 162 s
+   PASS  faults       17 of 17 items passed, 226 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS alf_1g25_spare: 31 passed; not applicable: antenna, rebuilt, levels
+
+The DRC deck reads 50 of the die's 247 windows a draw. Besides SS1's draw,
+six draws of the decks group with ``--seed`` 1 to 6 (SD1 to SD6, each with its
+own ``--out``) passed DRC and LVS with 0 judged markers, and 31,764, 32,883,
+32,684, 32,727, 30,426 and 32,553 markers in the stock-block rules (SS1:
+31,637). No marker needed a fix.
+
+The views come from ``make spare-handoff`` in
+``build/alf_1g25_spare/handoff/`` and were read back like 2.0's: the abstract
+linked with the netlist (1,128 signal pins), Liberty and SPEF of each corner
+against the netlist, and the GDS against the abstract, all PASS. The
+manifest lists ``spares.txt`` (720 spares with cluster, cell, place and
+orientation) beside 2.0's files.
 
 What was not done
 -----------------

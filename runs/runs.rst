@@ -593,7 +593,39 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 12,713
      - SX2's layout: SIGNOFF PASS, 30 checks with frozen and 17 faults,
        recorded in runs/signoff.csv, and all 9 own checks; 63.4 mW
-SPARE_ROWS
+   * - SS2
+     - c96f889
+     - ``make signoff`` on a clean clone, four levels
+     - +23.8
+     - \-
+     - +10.8
+     - 1
+     - 0
+     - 12,713
+     - SS2_OUTCOME
+   * - SREL1
+     - c96f889
+     - ``signoff run --release`` of 2.1
+     - +23.8
+     - \-
+     - +10.8
+     - 1
+     - 0
+     - 12,713
+     - release bars, nothing open: SIGNOFF PASS, 31 checks with the lock,
+       frozen, all 17 faults and the record against SS1 (23 of 23)
+   * - SD1 to SD6
+     - c96f889
+     - decks check of 2.1, seeds 1 to 6
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - each draw PASS with 0 judged markers (31,764, 32,883, 32,684, 32,727,
+       30,426 and 32,553 stock markers)
+
 How the figures were taken
 --------------------------
 
