@@ -593,8 +593,23 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 12,713
      - SX2's layout: SIGNOFF PASS, 30 checks with frozen and 17 faults,
        recorded in runs/signoff.csv, and all 9 own checks; 63.4 mW
-   * - SS2
+   * - SS2a
      - c96f889
+     - ``make signoff`` on a clean clone, four levels
+     - +23.8
+     - \-
+     - +10.8
+     - 1
+     - 0
+     - 12,713
+     - 1.0, 1.1 and 2.0 each SIGNOFF PASS with every own check; 2.1 SIGNOFF
+       FAIL in faults (2 of 17): 15 fault builds could not copy the project
+       to the temporary folder, no space left on the disk, which the other
+       runs of the day shared. Final DEFs of all four byte-identical to
+       S3's, E1's, GS1's and SS1's. Stopped there; the disk was cleared and
+       the clean build run again as SS2
+   * - SS2
+     - 0a64ba4
      - ``make signoff`` on a clean clone, four levels
      - +23.8
      - \-
@@ -669,7 +684,7 @@ release run (L1, L2, S3, S4, REL1), and the hand-off read-back. Release 1.1:
 the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
 Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1, GD1 to GD6,
 GS2 and GREL1). Release 2.1: the 1.25 GHz grade with spare cells (SP0, SX1,
-SX2, SS1, SS2, SREL1 and SD1 to SD6).
+SX2, SS1, SS2a, SS2, SREL1 and SD1 to SD6).
 
 Full sign-off
 -------------
