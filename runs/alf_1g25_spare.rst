@@ -569,7 +569,26 @@ leakage, and the tighter tree adds clock power.
 Clean build, release run and deck draws
 ---------------------------------------
 
-SS2_PARAGRAPH
+SS2 ran ``make signoff`` on a clean clone of commit 0a64ba4 with an empty
+``HOME`` (67.7 minutes). It rebuilt all four levels from the RTL and signed
+each off with its own checks::
+
+   SIGNOFF PASS alf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 6 own checks passed
+   SIGNOFF PASS alf_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 5 own checks passed
+   SIGNOFF PASS alf_1g25: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 8 own checks passed
+   SIGNOFF PASS alf_1g25_spare: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNED OFF: the sign-off run and all 9 own checks passed
+
+The final DEFs of 1.0, 1.1, 2.0 and 2.1 came out byte-identical to S3's,
+E1's, GS1's and SS1's, and each record check passed (23 of 23). The lock is
+not applicable in a clone that stands alone. The first such run, SS2a on
+commit c96f889, signed off 1.0, 1.1 and 2.0 and built 2.1 to the same DEF,
+but 15 of 2.1's 17 fault builds stopped with no space left on the disk while
+copying the project, which other runs of the day shared. The disk was
+cleared and the build run again from a new clone.
 
 SREL1, ``signoff run signoff/alf_1g25_spare.toml --release`` on commit c96f889
 (SS1's layout), gave SIGNOFF PASS with 31 checks, the lock and the record

@@ -617,7 +617,9 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 1
      - 0
      - 12,713
-     - SS2_OUTCOME
+     - 1.0, 1.1, 2.0 and 2.1 each SIGNOFF PASS with every own check (6, 5,
+       8 and 9) and the record check (23 of 23 each); final DEFs
+       byte-identical to S3's, E1's, GS1's and SS1's; 67.7 min
    * - SREL1
      - c96f889
      - ``signoff run --release`` of 2.1
