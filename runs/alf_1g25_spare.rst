@@ -590,6 +590,12 @@ but 15 of 2.1's 17 fault builds stopped with no space left on the disk while
 copying the project, which other runs of the day shared. The disk was
 cleared and the build run again from a new clone.
 
+CI (``bash .ci/run`` on a clean clone of commit e4bfdfe with an empty
+``HOME``) passed all 19 checks in 14.3 minutes on an idle machine. 2.1's five
+(placement with the spares, the floorplan and scan check, the placement
+checks, the early run and the equivalence of the placed netlist) took 2.5
+minutes of it.
+
 SREL1, ``signoff run signoff/alf_1g25_spare.toml --release`` on commit c96f889
 (SS1's layout), gave SIGNOFF PASS with 31 checks, the lock and the record
 against SS1's figures included::
