@@ -335,6 +335,14 @@ their values. A host that sends a corrupted or mis-sequenced header therefore
 leaves the block on the last header that was in range. In release 1.0 the
 outcome of such a header is not specified.
 
+From release 2.2, a stripe header or CTU control packet whose first beat is
+not also its last (``pix_in_side`` = 3 on that beat) is read to its last beat
+and ignored in the same way, so the stored ``H`` and ``off`` and both CTU
+slots keep their values. A host that loses a one-beat packet's last flag, or
+frames two packets as one, therefore leaves the block on the last one-beat
+header and CTU control. In releases 1.0 to 2.1 the outcome of such a packet
+is not specified.
+
 State
 ^^^^^
 
@@ -348,7 +356,8 @@ State
      - after reset
    * - stripe height ``H``
      - 14 bits
-     - when a stripe header is parsed (from release 1.1, one in range)
+     - when a stripe header is parsed (from release 1.1, one in range; from
+       release 2.2, one of one beat)
      - from the first beat of the next stripe
      - 8192
    * - stripe offset ``off``
@@ -358,7 +367,8 @@ State
      - 0
    * - CTU slot 0 (even CTU rows)
      - 3 × (enable, 3-bit set)
-     - by a CTU control packet, see below
+     - by a CTU control packet (from release 2.2, one of one beat), see
+       below
      - by samples whose centre row is in an even CTU row
      - all disabled, set 0
    * - CTU slot 1 (odd CTU rows)
@@ -409,6 +419,15 @@ below give the exact rules with examples.
        (release 1.1)
      - the stored header holds, whether the bad one comes between stripes or
        inside a line
+     - ``packets``
+   * - a stripe header or CTU control of more than one beat and the state
+       stored before it (release 2.2)
+     - the stored header and both CTU slots hold, whether the long packet
+       comes between stripes or inside a line
+     - ``packets``
+   * - a long stripe header or CTU control and the first beat of another
+       packet before its last flag (release 2.2)
+     - the long packet is dropped and the new packet is parsed and applied
      - ``packets``
    * - a configuration beat inside a line
      - it applies between the sample beats around it and costs one cycle
@@ -463,6 +482,24 @@ their count. The case ends with a header of ``H`` = 16, then one of ``H`` =
 8192, and the first 21 lines of a stripe, which a reset cuts once rows 0 to 15
 are out. Those rows show that 8192 was taken, since with ``H`` = 16 rows 12 to
 15 would be padded at the bottom.
+
+Long headers and CTU controls
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 2.2 a stripe header or CTU control packet of more than one beat
+writes nothing, so it too takes no part in the rule that the later packet
+holds. For example, a header of ``H`` = 16 and then a two-beat header of
+``H`` = 24 before a stripe leave that stripe at 16 lines, and a two-beat CTU
+control inside line 40 leaves the slot that it names as it stood. A header or
+CTU control whose first beat lacks the last flag and is followed by another
+packet's first beat is dropped there, and the packet that follows is parsed
+as usual. Release 2.2's ``packets`` run plays the ``longpkt`` case after the
+``packets`` and ``badhdr`` cases: two- and three-beat stripe headers and CTU
+controls in range, between stripes and inside a line, one of each cut short
+by another packet's first beat, and a one-beat header and CTU control after
+each, every one of which would change the output beats if it were stored.
+Releases 1.0 to 2.1 take such a packet at its first beat, so their RTL fails
+that run.
 
 Configuration beats inside lines
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

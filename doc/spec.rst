@@ -116,6 +116,17 @@ stripe at 16 lines. Release 1.0 left the outcome of such a header open. A
 stream whose headers are all in range gives the same output beats in the same
 cycles in both releases.
 
+**Long header or CTU control.** From release 2.2, a stripe header or CTU
+control packet whose first beat is not also its last (``pix_in_side`` = 3 on
+that beat) is read to its last beat and ignored, like a packet of unknown
+type. The stored ``H`` and ``off`` and both CTU slots keep their values. A
+first flag while such a packet is open starts a new packet, as for any packet,
+so a one-beat header or CTU control that follows is applied. Releases 1.0 to
+2.1 leave the outcome of a long header or CTU control open (their RTL takes
+either at its first beat). Coefficient packets do not change. A stream whose
+headers and CTU controls are all of one beat gives the same output beats in
+the same cycles in releases 2.1 and 2.2.
+
 **CTU columns.** An output column at stripe column ``x`` (4 to 251) lies in
 CTU column ``j = ((x - 4) + off) >> 7``, which is 0, 1 or 2. Block and CTU
 boundaries fall on beat pairs, so the two samples of a beat are always in the
