@@ -27,8 +27,7 @@ eco2_layout_make = $(eco2_make) -o $(abspath $(ECO2))/final.odb -o $(abspath $(E
 eco2_spare_files = --def $(ECO2)/final.def --netlist $(ECO2)/final.v --floorplan $(SPARE)/floorplan.def \
   --chains $(ECO2)/scan_chains.txt --used $(ECO2)/eco_spares.txt
 
-.PHONY: eco2 eco2-src eco2-synth eco2-function eco2-handoff eco2-picture eco2-masks $(ECO2_CHECKS) eco2-signoff \
-  eco2-bench-packets
+.PHONY: eco2 eco2-src eco2-synth eco2-function eco2-handoff eco2-picture eco2-masks $(ECO2_CHECKS) eco2-signoff
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO2)))
 
@@ -58,10 +57,6 @@ $(ECO2)/design.json: $(ECO2)/src.sha
 eco2-function: $(ECO2)/design.json
 	cd $(ECO2_SRC) && python3 model/test_model.py
 	$(run_signoff_eco2) --only lock,design,bench --out build/signoff/eco2_function -j $(THREADS)
-
-# The packets run alone, on 2.2's RTL
-eco2-bench-packets: $(ECO2)/design.json
-	$(run_signoff_eco2) --only bench:run/test=packets,seed=1 --out build/signoff/eco2_packets -j $(THREADS)
 
 # Synthesis of the patched RTL in the copy: the reference for equivalence
 eco2-synth: eco2-src

@@ -157,9 +157,10 @@ build = "make eco2-src ECO2_PATCHES='tests/faults/parser_survives_reset.patch'"
 fails = "bench:run/test=meet,seed=1"
 
 # Release 1.1's faults on 2.2: the header range check left out, and planted with wrong bounds
+# 2.2's patch holds release 1.1's check in its context, so this fault takes the check out after it
 [[fault]]
 name = "header_range_check_left_out"
-build = "make spare-src ECO_PATCHES='eco/model.patch eco/bench.patch'"
+build = "make eco2-src ECO2_PATCHES='tests/faults/eco2_range_check_left_out.patch'"
 fails = "bench:run/test=packets,seed=1"
 
 [[fault]]
@@ -177,4 +178,15 @@ fails = "bench:run/test=packets,seed=1"
 [[fault]]
 name = "long_packet_rule_left_out"
 build = "make eco2-src ECO2_RTL_PATCH="
+fails = "bench:run/test=packets,seed=1"
+
+# 2.2's rule on one enable only: a long CTU control taken at its first beat, then a long header
+[[fault]]
+name = "long_ctu_control_taken"
+build = "make eco2-src ECO2_PATCHES='tests/faults/eco2_long_ctu_taken.patch'"
+fails = "bench:run/test=packets,seed=1"
+
+[[fault]]
+name = "long_header_taken"
+build = "make eco2-src ECO2_PATCHES='tests/faults/eco2_long_header_taken.patch'"
 fails = "bench:run/test=packets,seed=1"
