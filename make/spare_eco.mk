@@ -27,7 +27,7 @@ eco2_layout_make = $(eco2_make) -o $(abspath $(ECO2))/final.odb -o $(abspath $(E
 eco2_spare_files = --def $(ECO2)/final.def --netlist $(ECO2)/final.v --floorplan $(SPARE)/floorplan.def \
   --chains $(ECO2)/scan_chains.txt --used $(ECO2)/eco_spares.txt
 
-.PHONY: eco2 eco2-src eco2-synth eco2-function eco2-handoff eco2-picture eco2-masks $(ECO2_CHECKS) eco2-signoff
+.PHONY: eco2 eco2-src eco2-synth eco2-function eco2-handoff eco2-picture $(ECO2_CHECKS) eco2-signoff
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO2)))
 
@@ -85,15 +85,23 @@ $(ECO2)/final.v: $(ECO2)/final.odb
 $(ECO2)/final.gds: $(ECO2)/final.odb flow/gds.py
 	$(run_gds) $(ECO2)/final.def $@
 
-$(ECO2)/layout.png: $(ECO2)/final.odb flow/picture.py
-	$(run_picture) $(ECO2)/final.def $@
+# 2.1's picture script, which marks the spare clusters
+$(ECO2)/layout.png: $(ECO2)/final.odb $(SPARE_DIR)/patches/picture.patch
+	cd $(ECO2_SRC) && $(run_picture) $(abspath $(ECO2))/final.def $(abspath $@)
 
-eco2: $(ECO2)/final.odb $(ECO2)/final.gds $(ECO2)/layout.png
+# Close-up of the used spares and the nets routed again
+$(ECO2)/eco_spares.png: $(ECO2)/final.odb $(ECO2_DIR)/picture.py
+	sed -n 's/^route //p' $(ECO2)/eco_edit.txt > $(ECO2)/eco_nets.txt
+	python3 $(ECO2_DIR)/picture.py $(ECO2)/final.def $(ECO2)/eco_spares.txt $(ECO2)/eco_nets.txt $@
+
+eco2-picture: $(ECO2)/eco_spares.png
+
+eco2: $(ECO2)/final.odb $(ECO2)/final.gds $(ECO2)/layout.png $(ECO2)/eco_spares.png
 
 # Hand-off views of 2.2, made and read back by the rules of 2.1's copy, with the spare list and the
 # mask layers that differ from 2.1's GDS
 eco2-handoff: eco2 eco2-synth
-	$(eco2_layout_make) BASE_GDS=$(abspath $(SPARE))/final.gds handoff
+	$(eco2_layout_make) BASE=$(abspath $(SPARE)) handoff
 
 # Own checks of the grade on 2.2
 eco2-check-final: eco2

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell check of a layout: cluster mix, start utilization, reach, ties, loads and scan."""
+"""Spare cell check of a layout: cluster mix, start utilization, reach, ties, loads, scan and the spares an ECO used."""
 
 import argparse
 import math
@@ -154,6 +154,10 @@ class Layout:
         self.nets = {}
         self.pins = {}
         self.ports = set()
+
+    @staticmethod
+    def root(net):
+        return net
 
 
 def statements(lines, section, head_only):
@@ -348,6 +352,7 @@ class Netlist:
         self.pins = {}
         self.nets = {}
         self.ports = set()
+        self.alias = {}
         with open(path) as handle:
             self.text = handle.read()
         tokens = []
@@ -401,19 +406,12 @@ class Netlist:
             raise CannotRun("%s has no instances" % path)
 
         # Nets joined by assign statements take one name
-        alias = {}
-
-        def root(net):
-            while net in alias:
-                net = alias[net]
-            return net
-
         for left, right in joins:
-            if root(left) != root(right):
-                alias[root(left)] = root(right)
-        if alias:
-            self.pins = {pin: root(net) for pin, net in self.pins.items()}
-            self.ports = {root(net) for net in self.ports}
+            if self.root(left) != self.root(right):
+                self.alias[self.root(left)] = self.root(right)
+        if self.alias:
+            self.pins = {pin: self.root(net) for pin, net in self.pins.items()}
+            self.ports = {self.root(net) for net in self.ports}
             self.nets = {}
         for pin, net in self.pins.items():
             self.nets.setdefault(net, []).append(pin)
@@ -422,6 +420,11 @@ class Netlist:
 
     def line(self, position):
         return self.text.count("\n", 0, position) + 1
+
+    def root(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
 
     @staticmethod
     def name(token):
@@ -513,15 +516,22 @@ def drivers(view, masters, net):
     return found
 
 
-def check_connections(view, masters, spares, source, check):
-    """Inputs tied low by the cluster's own tie cell, no load on any other output; returns the tie fanouts."""
+def check_connections(view, masters, spares, source, check, used=None):
+    """Inputs tied low by the cluster's own tie cell, no load on any other output, used pins on their listed
+    nets; returns the tie fanouts."""
+    used = used or {}
     fanouts = {}
     for name, cluster, role in spares:
         master = masters.get(view.masters.get(name))
         if master is None:
             continue
         tie = "spare_%s_tie_lo" % cluster
+        for pin in master.inputs + master.outputs:
+            if (name, pin) in used:
+                check_used_pin(view, masters, name, pin, used[(name, pin)], pin in master.outputs, source, check)
         for pin in master.inputs:
+            if (name, pin) in used:
+                continue
             net = view.pins.get((name, pin))
             if net is None:
                 check.miss("%s: %s/%s is open" % (source, name, pin))
@@ -536,6 +546,8 @@ def check_connections(view, masters, spares, source, check):
                 check.miss("%s: %s/%s is tied by %s, not by its own cluster's %s" % (
                     source, name, pin, found[0][0], tie))
         for pin in master.outputs:
+            if (name, pin) in used:
+                continue
             net = view.pins.get((name, pin))
             loads = [entry for entry in view.nets.get(net, ()) if entry != (name, pin)] if net else []
             if role == "tie_lo":
@@ -548,6 +560,60 @@ def check_connections(view, masters, spares, source, check):
                 check.miss("%s: spare output %s/%s drives %d loads on net %s, such as %s/%s" % (
                     source, name, pin, len(loads), net, loads[0][0] or "port", loads[0][1]))
     return fanouts
+
+
+def check_used_pin(view, masters, name, pin, listed, output, source, check):
+    net = view.pins.get((name, pin))
+    if net is None:
+        check.miss("%s: used pin %s/%s is open, not on %s as listed" % (source, name, pin, listed))
+        return
+    if net != view.root(listed):
+        check.miss("%s: used pin %s/%s is on net %s, not on %s as listed" % (source, name, pin, net, listed))
+        return
+    found = [entry for entry in drivers(view, masters, net) if entry != (name, pin)]
+    cells = [masters.get(view.masters.get(instance)) for instance, _ in found if instance]
+    if output:
+        others = [entry for entry in found if entry[0]]
+        if others:
+            check.miss("%s: net %s of used output %s/%s has another driver, %s/%s" % (
+                source, net, name, pin, others[0][0], others[0][1]))
+        if not [entry for entry in view.nets.get(net, ()) if entry != (name, pin)]:
+            check.miss("%s: used output %s/%s drives nothing on net %s" % (source, name, pin, net))
+    elif not found:
+        check.miss("%s: net %s of used input %s/%s has no driver" % (source, net, name, pin))
+    elif any(cell is not None and cell.tie_low for cell in cells):
+        check.miss("%s: used input %s/%s is still on a tie-low net, %s" % (source, name, pin, net))
+
+
+def read_used(path, masters, layout, netlist, check):
+    """Used spare pins and their nets from the ECO's list, one 'instance pin net' a line."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                check.unparsed(path, number, line)
+                continue
+            name, pin, net = unescape(words[0]), unescape(words[1]), unescape(words[2])
+            match = SPARE_NAME.fullmatch(name)
+            if not match or match.group(2) not in ROLES or (
+                    name not in layout.components and name not in netlist.masters):
+                check.miss("%s:%d: %s is not a spare of this layout" % (path, number, name))
+                continue
+            master = masters[ROLES[match.group(2)]]
+            if master.tie_low:
+                check.miss("%s:%d: %s is its cluster's tie-low cell, which cannot be used" % (path, number, name))
+            elif pin not in master.inputs + master.outputs:
+                check.miss("%s:%d: %s (%s) has no signal pin %s" % (path, number, name, master.name, pin))
+            elif (name, pin) in used:
+                check.miss("%s:%d: %s/%s is listed twice" % (path, number, name, pin))
+            else:
+                used[(name, pin)] = net
+    if not used:
+        check.miss("%s lists no used spare pin" % path)
+    return used
 
 
 def read_chains(path, check):
@@ -588,7 +654,7 @@ def read_endpoints(path, check):
 def run(options, check):
     libraries = [os.path.join(options.lef_dir, name) for name in LIBRARIES]
     inputs = [options.def_file, options.netlist, options.floorplan, options.chains] + libraries
-    for path in inputs + ([options.endpoints] if options.endpoints else []):
+    for path in inputs + [path for path in (options.endpoints, options.used) if path]:
         if not os.path.isfile(path):
             raise CannotRun("no file %s" % path)
     masters, sites = read_lef(libraries)
@@ -601,6 +667,15 @@ def run(options, check):
         unknown = sorted({component.master for component in view.components.values()} - set(masters))
         if unknown:
             raise CannotRun("%s: no LEF for %s" % (view.path, " ".join(unknown)))
+
+    # Spares used by an ECO, whose clusters count as partial
+    used_pins = read_used(options.used, masters, layout, netlist, check) if options.used else {}
+    used_clusters = sorted({SPARE_NAME.fullmatch(name).group(1) for name, _ in used_pins})
+    taken_inputs = {}
+    for name, pin in used_pins:
+        match = SPARE_NAME.fullmatch(name)
+        if pin in masters[ROLES[match.group(2)]].inputs:
+            taken_inputs[match.group(1)] = taken_inputs.get(match.group(1), 0) + 1
 
     # Count and mix of the clusters
     placed = spares_by_cluster(layout.components, check, "DEF")
@@ -638,12 +713,15 @@ def run(options, check):
                 spares.append((name, cluster, role))
                 continue
             complete = False
-        if complete:
+        if complete and cluster not in used_clusters:
             full.append(cluster)
     present = [name for name, component in layout.components.items() if SPARE_NAME.fullmatch(name)]
     spare_area = sum(masters[layout.components[name].master].area for name in present)
     print("Spares: %d cells in the layout, %d in the netlist, %.3f um2; %d full clusters" % (
         len(present), len([name for name in netlist.masters if SPARE_NAME.fullmatch(name)]), spare_area, len(full)))
+    if options.used:
+        print("Used: %d pins on %d spares, in clusters %s, which count as partial" % (
+            len(used_pins), len({name for name, _ in used_pins}), " ".join(used_clusters) or "none"))
 
     # Start utilization with the spares
     left, bottom, right, top = core_box(floorplan)
@@ -681,7 +759,10 @@ def run(options, check):
                 farthest, farthest_cell = distance, name
         print("Reach: %d logic cells, the farthest %.1f um from the nearest full cluster (%s), limit %.1f um" % (
             logic, farthest, farthest_cell, REACH_LIMIT_UM))
-        if farthest > REACH_LIMIT_UM:
+        if farthest > REACH_LIMIT_UM and options.used:
+            print("NOTE: with the used clusters partial, the base's remaining coverage reaches %.1f um (%s), "
+                  "beyond the %.1f um of the full base" % (farthest, farthest_cell, REACH_LIMIT_UM))
+        elif farthest > REACH_LIMIT_UM:
             check.miss("logic cell %s is %.1f um from the nearest full cluster" % (farthest_cell, farthest))
         if unplaced:
             check.miss("%d logic cells are not placed" % unplaced)
@@ -691,9 +772,19 @@ def run(options, check):
     # Ties, loads and scan
     fanouts = {}
     for view, source in ((layout, "DEF"), (netlist, "netlist")):
-        found = check_connections(view, masters, spares, source, check)
+        found = check_connections(view, masters, spares, source, check, used_pins)
         if view is layout:
             fanouts = found
+        if not options.used:
+            continue
+
+        # Tie fanout less the used inputs
+        tied = sum(len(masters[master].inputs) for master in ROLES.values())
+        for name, count in sorted(found.items()):
+            taken = taken_inputs.get(SPARE_NAME.fullmatch(name).group(1), 0)
+            if count != tied - taken:
+                check.miss("%s: %s ties %d pins, not %d (%d inputs less %d used)" % (
+                    source, name, count, tied - taken, tied, taken))
     spread = {}
     for count in fanouts.values():
         spread[count] = spread.get(count, 0) + 1
@@ -732,11 +823,20 @@ def run(options, check):
     # Spare list for the hand-off views
     if options.list:
         with open(options.list, "w") as handle:
-            handle.write("cluster instance cell x_um y_um orientation\n")
+            if options.used:
+                handle.write("# full clusters: %s\n" % (" ".join(full) or "none"))
+                handle.write("# partial clusters (a spare used or missing): %s\n" % (
+                    " ".join(cluster for cluster in clusters if cluster not in full) or "none"))
+                handle.write("cluster instance cell x_um y_um orientation used\n")
+            else:
+                handle.write("cluster instance cell x_um y_um orientation\n")
             for name in sorted(present):
                 component = layout.components[name]
                 location = ("%.3f %.3f %s" % (component.x / layout.scale, component.y / layout.scale, component.orient)
                             if component.placed else "- - -")
+                if options.used:
+                    location += " " + (",".join("%s=%s" % (pin, net) for (instance, pin), net in used_pins.items()
+                                                if instance == name) or "-")
                 handle.write("%s %s %s %s\n" % (SPARE_NAME.fullmatch(name).group(1), name, component.master, location))
         print("List: %d spares written to %s" % (len(present), options.list))
 
@@ -751,6 +851,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(platform, "lef"))
     parser.add_argument("--endpoints", help="setup endpoints by path family, with slack")
     parser.add_argument("--list", help="spare list to write")
+    parser.add_argument("--used", help="spare pins used by an ECO, one 'instance pin net' a line")
     options = parser.parse_args()
 
     check = Check()

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Bad copy of a layout for the spare check: one spare removed, or one spare input taken off its tie net."""
+"""Bad copy of a layout for the spare check: one spare removed, or one spare input taken off its tie net; or a
+bad list of used spares, with one pin listed on another net."""
 
 import argparse
 import re
@@ -59,16 +60,50 @@ def bad_netlist(path, output, instance, pin):
     return count
 
 
+def bad_used(path, output, wanted):
+    """Lists one used pin (the first if wanted is empty) on another net of the list; returns the change."""
+    with open(path) as handle:
+        lines = handle.readlines()
+    entries = []
+    for number, line in enumerate(lines):
+        words = line.split("#", 1)[0].split()
+        if len(words) == 3:
+            entries.append((number, words))
+    if not entries:
+        raise SystemExit("%s: no used pin listed" % path)
+    chosen = [entry for entry in entries if "/".join(entry[1][:2]) == wanted] if wanted else entries[:1]
+    if not chosen:
+        raise SystemExit("%s: %s is not listed" % (path, wanted))
+    number, (instance, pin, net) = chosen[0]
+    others = [words[2] for _, words in entries if words[2] != net]
+    if not others:
+        raise SystemExit("%s: every pin is on %s, so %s/%s has no other net to go to" % (path, net, instance, pin))
+    lines[number] = "%s %s %s\n" % (instance, pin, others[0])
+    with open(output, "w") as handle:
+        handle.writelines(lines)
+    return "%s/%s listed on %s instead of %s" % (instance, pin, others[0], net)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF to copy")
-    parser.add_argument("--out", required=True, help="bad DEF to write")
+    parser.add_argument("--def", dest="def_file", help="DEF to copy")
+    parser.add_argument("--used", help="list of used spare pins to copy, for --move")
+    parser.add_argument("--out", required=True, help="bad DEF or list to write")
     parser.add_argument("--netlist", help="netlist to copy as well, for --open")
     parser.add_argument("--netlist-out", help="bad netlist to write")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--remove", metavar="INSTANCE", help="spare to take out of COMPONENTS and NETS")
     action.add_argument("--open", metavar="INSTANCE/PIN", help="spare input to take off its net")
+    action.add_argument("--move", metavar="INSTANCE/PIN", nargs="?", const="",
+                        help="used pin to list on another net (the first listed if none is given)")
     options = parser.parse_args()
+    if options.move is not None:
+        if not options.used or options.def_file or options.netlist:
+            parser.error("--move takes --used and --out alone")
+        print("%s: %s" % (options.out, bad_used(options.used, options.out, options.move)))
+        return 0
+    if not options.def_file or options.used:
+        parser.error("--remove and --open take --def, not --used")
     if bool(options.netlist) != bool(options.netlist_out):
         parser.error("--netlist and --netlist-out go together")
     if options.netlist and not options.open:
