@@ -17,7 +17,9 @@ faster grade of release 2.0 was reviewed as a plan (rows G1 to G5), and its
 re-cut RTL and build by a reader who had not written them (rows G6 to G8).
 The spare cells of release 2.1 were reviewed as a plan by two readers who had
 no part in it (rows SP1 to SP7, numbered so beside the second review's S1 to
-S5).
+S5). The metal-only ECO of release 2.2 was reviewed as a plan by one reader
+who had no part in it (rows ME1 to ME5, numbered so beside release 1.1's E1
+to E7).
 The last column names the testbench runs, sign-off checks and run records that
 cover each case, and says how they came out.
 
@@ -476,6 +478,67 @@ cover each case, and says how they came out.
        comes before routing.
      - SP0 (early run on the first placed DEF with spares): 5 of 5 checks
        pass, none reports the spare flops. CI runs the same on every landing
+   * - ME1
+     - The bench holds twelve runs at most and already has twelve, so a
+       directed bench run of its own for the rule fails the design and bench
+       checks.
+     - serious
+     - The case ``longpkt`` joins the ``packets`` run in 2.2's copy, after
+       that run's own case and release 1.1's bad headers, as 1.1's case did.
+       Faults leave the RTL patch out, or one enable's term, with 2.2's
+       model and bench.
+     - ``packets`` fails on 2.1's RTL (cycle 44339, line 0 columns 4 and 5 of
+       the case's first stripe) and passes on 2.2's RTL (MS1 bench) and
+       final netlist (``make eco2-meet-netlist``); faults
+       ``long_packet_rule_left_out``, ``long_ctu_control_taken`` and
+       ``long_header_taken`` each fail it (MS1)
+   * - ME2
+     - The room through the header enable was taken from release 1.0 and
+       left out release 1.1's fix, and 2.1 is placed anew; the last flag's
+       net also feeds parser state, which gains a load and wire.
+     - serious
+     - The room is measured on 2.1's extracted final database before any
+       cell is chosen, through each enable and through every endpoint that
+       the flag's net reaches, against a budget of 45 ps for the inverter,
+       60 ps for the NOR2 and 0.85 ps per um of wire; without room the
+       stage stops and says that new base layers are needed.
+     - MP1: header enable +206.2 ps setup at SS against a budget of 134.9
+       ps, CTU enable +178.1 ps against 123.1 ps, flag endpoints +423.0 ps
+       and more. After the edit (MX2): +121.0 and +124.3 ps; sign-off MS1:
+       worst setup +23.8 ps at SS and hold +10.8 ps at FF, as 2.1's
+   * - ME3
+     - Both enables sit in the parser, so taking the cells nearest each
+       enable takes both inverters and both NOR2 of one cluster, and the
+       fallback is held once a cluster.
+     - serious
+     - The plan names the cells before the edit: the header enable takes
+       ``spare_13_inv_0`` and ``spare_13_nor_0``, the CTU enable
+       ``spare_36_inv_0`` and ``spare_36_nor_0``, with each cluster's buffer
+       and second NOR2 as fallback; the stage stops unless the cells are
+       unused and of two clusters.
+     - MP1 plan; spare check on 2.2 (MS1's layout): 4 spares used in
+       clusters 13 and 36, each keeping its second inverter and NOR2; every
+       other spare as in 2.1
+   * - ME4
+     - The spare check counts a cluster as full while its 18 cells are
+       present, so a used cluster still counts and the reach figure cannot
+       change.
+     - minor
+     - A cluster with any used spare counts as partial, and the reach is
+       given again for 2.2 and stated as the base's remaining coverage.
+     - Spare check on 2.2: 38 full clusters, a logic cell 23.4 um from the
+       nearest (20 um held for 2.1's full base); a list naming a connection
+       that the layout lacks fails
+   * - ME5
+     - Two enables over two clusters touch nine nets, more than the plan's
+       six to eight, so a goal set from the plan's text fails.
+     - minor
+     - The goal is the edit list's own count, nine. The router moved one
+       neighbouring wire (``net742``) when it cleared its own markers
+       (MX1, ten nets), so the stage holds every routed net near the edit
+       as special wiring and splices only the listed nets into 2.1's DEF.
+     - Sign-off frozen check and ``nets_rerouted`` goal: 9 of at most 9,
+       base layers and clock tree unchanged (MS1)
 
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,
@@ -518,3 +581,10 @@ start of 52.56% and the 99 um² to the band's end, tie nets of 30 to 40 pins
 (the build has 42) and about 25 fF with no fanout or capacitance limit in the
 kit or the SDC, dont_touch on the combinational and tie spares with the flops
 left free, and leakage, IR drop and SLVT share moved by a negligible amount.
+
+The metal-only ECO reader found sound: the rule and the gate change (every
+one-beat packet that 2.1 specifies has both flags, so the enables and every
+register's value are unchanged in every cycle), multi-beat packets and a
+first flag while a packet is open, a reset inside a long packet, hold at FF,
+scan shift, the ``[frozen]`` keep list, dont_touch on the used spares,
+utilization and the mask list.

@@ -41,6 +41,27 @@ alf_1g25,setup_slack_ns,0.024966
 alf_1g25,synth_cells,30530
 alf_1g25,timed_endpoints,36846
 alf_1g25,wire_length_um,284368
+alf_1g25_eco1,bench_cycles,21178
+alf_1g25_eco1,bench_drain_waits,705
+alf_1g25_eco1,bench_in_samples_per_kcycle,1999
+alf_1g25_eco1,bench_stall_falls,3726
+alf_1g25_eco1,bench_stall_lines,152
+alf_1g25_eco1,bench_stall_longest_lag,1
+alf_1g25_eco1,bench_stall_out_beats,18848
+alf_1g25_eco1,bench_stall_withheld_pct,49.5
+alf_1g25_eco1,cell_area_um2,6288.78
+alf_1g25_eco1,core_area_um2,22641.5
+alf_1g25_eco1,die_area_um2,23987.1
+alf_1g25_eco1,excepted_endpoints,4
+alf_1g25_eco1,exceptions,6
+alf_1g25_eco1,hold_slack_ns,0.01079
+alf_1g25_eco1,max_delays_ns,5.8
+alf_1g25_eco1,period_ns,0.8
+alf_1g25_eco1,power_mw,63.4214
+alf_1g25_eco1,setup_slack_ns,0.023811
+alf_1g25_eco1,synth_cells,30504
+alf_1g25_eco1,timed_endpoints,36846
+alf_1g25_eco1,wire_length_um,289366
 alf_1g25_spare,bench_cycles,21178
 alf_1g25_spare,bench_drain_waits,705
 alf_1g25_spare,bench_in_samples_per_kcycle,1999
