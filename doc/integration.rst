@@ -40,6 +40,15 @@ below, and its views come from ``make spare-handoff`` in
 ``build/alf_1g25_spare/handoff/``, with the spare list ``spares.txt`` beside
 the other views.
 
+Release 2.2 is release 2.1's layout with four of its spare cells rewired in
+metal, so that the block ignores a stripe header or CTU control packet of
+more than one beat. Its base layers (every cell and fill in place), outline,
+pins, supply straps, clock tree, chains, constraints and modes are 2.1's, and
+the chip places it as it places 1.0. Only masks M2 to M6 and V1 to V5 are
+made again (``masks.txt``). Its views come from ``make eco2-handoff`` in
+``build/alf_1g25_eco1/handoff/``, with the spare list marking the used spares
+and the mask list beside the other views.
+
 Hand-off views
 --------------
 
@@ -374,6 +383,56 @@ and its distance to the second nearest cluster: the classifier, fixed filter
 and lane families at 800 ps have no room for a spare fix, while the control
 units, ``pipe_en``, the window and the macro paths have. The change then has
 its own sign-off configuration with a ``[frozen]`` table on 2.1's final DEF.
+
+Release 2.2
+-----------
+
+Release 2.2 is timed like release 2.1, with the same SDCs, and sign-off run
+MS1 on the layout of commit 4e2f6ff gives 2.1's figures: mean register clock
+arrival 236.0 ps at SS, skew 19.9 ps, port registers within 8.5 ps of the
+mean, setup +23.8 ps at SS and hold +10.8 ps at FF, IR drop 1.06% on ``VDD``
+and 0.91% on ``VSS`` (estimate).
+
+Its timing models give a clock insertion at SS of 244.7 ps (max) and 186.8 ps
+(min) at 20 ps input slew, and 254.7 and 196.8 ps at 60 ps (L), about 6 ps
+above 2.1's table. 2.2's database is read back from its DEF, and 2.1's DEF
+read the same way gives the same figures, so the top should take 2.2's own
+models with 2.2 and not reuse 2.1's.
+
+2.2 used four spares, two of cluster 13 (about x 69.7, y 96.4 um) and two of
+cluster 36 (about x 86.9, y 105.1 um), beside the input parser:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - function in 2.2
+   * - ``spare_13_inv_0``
+     - INVx2
+     - complement of the pending header's write enable
+   * - ``spare_13_nor_0``
+     - NOR2x1
+     - the header's write enable ANDed with the head beat's last flag
+   * - ``spare_36_inv_0``
+     - INVx2
+     - complement of the CTU slots' write enable
+   * - ``spare_36_nor_0``
+     - NOR2x1
+     - the CTU slots' write enable ANDed with the head beat's last flag
+
+716 spares are left: 38 clusters are full, and clusters 13 and 36 keep 16
+unused cells each (an INVx2, a NOR2x1, both NAND2x1, the buffer, the hold
+cell, the complex gates, both flops and the ties). Counting only full
+clusters, every logic cell lies within 23.4 um of one (18.7 um before 2.2).
+``spares.txt`` marks each used spare with its new connections, and the other
+spares' inputs stay on their ``spare_NN_low`` nets.
+
+The change was made as "Release 2.1" above gives, with one more step: the
+detailed router moved a neighbouring wire when it cleared its own markers, so
+the routing runs in a session read from 2.1's DEF in which every routed net
+near the edit is held as special wiring, and only the touched nets are
+spliced into 2.1's DEF. A later change on 2.2 can take the same way.
 
 Layout figures
 --------------

@@ -788,3 +788,15 @@ each macro channel (LB0 to LB1, CB to CA), and every logic cell lies within
 20 um, between cell centres, of a full cluster. With the spares counted, the
 start utilization stays at or below 53.0%, the end of the floorplan check's
 band.
+
+Release 2.2, a metal-only change
+--------------------------------
+
+Release 2.2 adds the rule "Long header or CTU control" (see Packets) to
+release 2.1, and nothing else changes for a stream that 2.1 specifies. It is
+made on 2.1's base layers: every cell, fill cell and place, the clock tree and
+the scan chains are 2.1's, and the change uses 2.1's spare cells and new
+metal and vias only. The spares that it uses no longer count as part of a
+full cluster, so the distance from a logic cell to the nearest full cluster
+may pass 20 um on 2.2; the integration notes give the figure. Its limits are
+release 2.0's.

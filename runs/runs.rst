@@ -5,7 +5,8 @@ Every run of release 1.0 below is of the same RTL, which has not changed
 since commit 15c9918. The runs of release 1.1 use its patched RTL, and the
 runs of release 2.0 from G1 on the grade's RTL of commit 2798ba4, after the
 trials GX0 to GX2, and those of release 2.1 on the same RTL and 2.0's
-synthesized netlist. Synthesis ran from commit 1dfc661. R0 repaired the placement that
+synthesized netlist. The runs of release 2.2 edit 2.1's final layout, and
+judge it against 2.2's patched RTL. Synthesis ran from commit 1dfc661. R0 repaired the placement that
 1dfc661's flow gives, with a script of its own. R1 to R7 ran on the layout flow
 while it was being written, and R8 to R16 on the flow as committed in 1ffa5ba.
 R8 to R14 used earlier values of two of its settings (the macro clock reach
@@ -642,6 +643,64 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - each draw PASS with 0 judged markers (31,764, 32,883, 32,684, 32,727,
        30,426 and 32,553 stock markers)
+   * - MP1
+     - 4e2f6ff
+     - ECO plan of 2.2 on 2.1's final database
+     - +19.9
+     - \-
+     - +11.4
+     - \-
+     - \-
+     - \-
+     - stage's own extraction: header enable +206.2 ps, CTU enable +178.1 ps
+       at SS against budgets of 134.9 and 123.1 ps; spares of clusters 13
+       and 36 named; 9 nets to route
+   * - MX1
+     - 4e2f6ff, edit made on the database
+     - ECO of 2.2 routed in place
+     - +19.9
+     - \-
+     - +11.4
+     - \-
+     - 0
+     - \-
+     - router markers 2, then 0, but it moved a jog of the untouched
+       ``net742``: frozen check ``nets_rerouted=10`` against the plan's 9.
+       Rejected; the neighbours are held in MX2
+   * - MX2
+     - 4e2f6ff
+     - ECO of 2.2 with 12,195 neighbouring nets held, spliced
+     - +19.9
+     - \-
+     - +11.4
+     - \-
+     - 0
+     - \-
+     - router markers 6, 3, 2, 0; only the 9 listed nets differ from 2.1's
+       DEF; enables after the edit +121.0 and +124.3 ps at SS
+   * - MS0
+     - 4e2f6ff
+     - sign-off of 2.2's layout, function groups left out
+     - +23.8
+     - \-
+     - +10.8
+     - \-
+     - 0
+     - 12,713
+     - 20 checks pass (frozen 6 of 6, ``nets_rerouted=9``, equiv, rtl,
+       routing, DRC, LVS, slack, clocks)
+   * - MS1
+     - 4e2f6ff (bc20c16's bench)
+     - full sign-off of 2.2 (``alf_1g25_eco1``)
+     - +23.8
+     - \-
+     - +10.8
+     - \-
+     - 0
+     - 12,713
+     - MX2's layout: SIGNOFF PASS, 30 checks with frozen, 9 nets rerouted
+       and 20 faults, recorded in runs/signoff.csv, and all 8 own checks;
+       63.4 mW
 
 How the figures were taken
 --------------------------
@@ -686,7 +745,8 @@ release run (L1, L2, S3, S4, REL1), and the hand-off read-back. Release 1.1:
 the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
 Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1, GD1 to GD6,
 GS2 and GREL1). Release 2.1: the 1.25 GHz grade with spare cells (SP0, SX1,
-SX2, SS1, SS2a, SS2, SREL1 and SD1 to SD6).
+SX2, SS1, SS2a, SS2, SREL1 and SD1 to SD6). Release 2.2: a metal-only ECO on
+the spare base of 2.1 (MP1, MX1, MX2, MS0, MS1 and the runs after it).
 
 Full sign-off
 -------------
