@@ -304,6 +304,25 @@ difference comes from the database's source and not from the edit; sign-off,
 which reads the DEF, gives the same mean arrival (236.0 ps) and skew (19.9
 ps) for both.
 
+Clean build, release run and deck draws
+---------------------------------------
+
+- MS2: ``make signoff`` on a clean clone of c9d54f7 with an empty HOME
+  rebuilt 1.0, 1.1, 2.0, 2.1 and 2.2 (108.6 min, with the runs below beside
+  it). Every final DEF is byte-identical to S3's, E1's, GS1's, SS1's and MS1's,
+  and each level gave SIGNOFF PASS with all its own checks (2.2: 30 checks,
+  8 own checks, ``SIGNED OFF: the sign-off run and all 8 own checks passed``).
+- MREL1: ``signoff run signoff/alf_1g25_eco1.toml --release`` on c9d54f7:
+  ``SIGNOFF PASS alf_1g25_eco1: 31 passed; not applicable: antenna, rebuilt,
+  levels``, with the lock, frozen, faults 20 of 20 and record 23 of 23.
+- MD1 to MD5: ``signoff run signoff/alf_1g25_eco1.toml --only decks --seed
+  N``, each with its own ``--out``: DRC and LVS PASS in each, 0 judged
+  markers, stock markers 31,764, 32,883, 32,690, 32,733 and 30,426; the GDS
+  equals the database in each.
+- MCI: ``bash .ci/run`` on a clean clone of dfaaf62 with an empty HOME: 20
+  passed, 0 failed in 21.5 min, on a machine that also ran MS2 and MREL1;
+  ``eco2-function`` took 92 s.
+
 Open
 ----
 

@@ -701,6 +701,53 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - MX2's layout: SIGNOFF PASS, 30 checks with frozen, 9 nets rerouted
        and 20 faults, recorded in runs/signoff.csv, and all 8 own checks;
        63.4 mW
+   * - MREL1
+     - c9d54f7
+     - ``signoff run --release`` of 2.2
+     - +23.8
+     - \-
+     - +10.8
+     - \-
+     - 0
+     - 12,713
+     - release bars, nothing open: SIGNOFF PASS, 31 checks with the lock,
+       frozen, all 20 faults and the record against MS1 (23 of 23)
+   * - MS2
+     - c9d54f7
+     - ``make signoff`` on a clean clone, five levels
+     - +23.8
+     - \-
+     - +10.8
+     - \-
+     - 0
+     - 12,713
+     - 1.0, 1.1, 2.0, 2.1 and 2.2 each SIGNOFF PASS with every own check (6,
+       5, 8, 9 and 8) and the record check; final DEFs byte-identical to
+       S3's, E1's, GS1's, SS1's and MS1's; 108.6 min with MREL1, MD1 to MD5
+       and MCI running beside it
+   * - MD1 to MD5
+     - c9d54f7
+     - decks check of 2.2, seeds 1 to 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - each draw PASS with 0 judged markers (31,764, 32,883, 32,690, 32,733
+       and 30,426 stock markers); GDS equal to the database in each
+   * - MCI
+     - dfaaf62
+     - ``bash .ci/run`` on a clean clone, empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20 passed, 0 failed, 21.5 min while a clean ``make signoff`` and
+       MREL1 ran beside it; ``eco2-function`` (2.2's model tests and twelve
+       bench runs) took 92 s. On an idle machine 2.1's CI took 14.6 min
 
 How the figures were taken
 --------------------------
@@ -746,7 +793,7 @@ the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
 Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1, GD1 to GD6,
 GS2 and GREL1). Release 2.1: the 1.25 GHz grade with spare cells (SP0, SX1,
 SX2, SS1, SS2a, SS2, SREL1 and SD1 to SD6). Release 2.2: a metal-only ECO on
-the spare base of 2.1 (MP1, MX1, MX2, MS0, MS1 and the runs after it).
+the spare base of 2.1 (MP1, MX1, MX2, MS0, MS1, MS2, MREL1, MD1 to MD5 and MCI).
 
 Full sign-off
 -------------
