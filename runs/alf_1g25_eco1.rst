@@ -321,7 +321,9 @@ Clean build, release run and deck draws
   equals the database in each.
 - MCI: ``bash .ci/run`` on a clean clone of dfaaf62 with an empty HOME: 20
   passed, 0 failed in 21.5 min, on a machine that also ran MS2 and MREL1;
-  ``eco2-function`` took 92 s.
+  ``eco2-function`` took 92 s. MCI2, the same on a clean clone of 5e78999
+  on an idle machine: 20 passed, 0 failed in 15.8 min (``eco2-function``
+  74 s), within the 20-minute aim.
 
 Open
 ----

@@ -748,6 +748,16 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 20 passed, 0 failed, 21.5 min while a clean ``make signoff`` and
        MREL1 ran beside it; ``eco2-function`` (2.2's model tests and twelve
        bench runs) took 92 s. On an idle machine 2.1's CI took 14.6 min
+   * - MCI2
+     - 5e78999
+     - ``bash .ci/run`` on a clean clone, empty HOME, idle machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20 passed, 0 failed, 15.8 min; ``eco2-function`` 74 s
 
 How the figures were taken
 --------------------------
@@ -793,7 +803,7 @@ the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
 Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1, GD1 to GD6,
 GS2 and GREL1). Release 2.1: the 1.25 GHz grade with spare cells (SP0, SX1,
 SX2, SS1, SS2a, SS2, SREL1 and SD1 to SD6). Release 2.2: a metal-only ECO on
-the spare base of 2.1 (MP1, MX1, MX2, MS0, MS1, MS2, MREL1, MD1 to MD5 and MCI).
+the spare base of 2.1 (MP1, MX1, MX2, MS0, MS1, MS2, MREL1, MD1 to MD5, MCI and MCI2).
 
 Full sign-off
 -------------
