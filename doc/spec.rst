@@ -800,3 +800,55 @@ metal and vias only. The spares that it uses no longer count as part of a
 full cluster, so the distance from a logic cell to the nearest full cluster
 may pass 20 um on 2.2; the integration notes give the figure. Its limits are
 release 2.0's.
+
+Release 2.3, laid out again for power
+-------------------------------------
+
+Release 2.3 is release 2.2 with the same function at every port, cycle for
+cycle, drawing at most 58.0 mW on the workload at 1.25 GHz, 8.5% under 2.2's
+63.4 mW. Ports, pin shapes and order, outline, macros, modes, the 16 scan
+chains and shift at 200 MHz are 2.2's; the layout is made afresh, with 2.1's
+rule for the spare clusters on 2.3's own placement. Its limits are the faster
+grade's, with the power goal added.
+
+Clock gating
+^^^^^^^^^^^^
+
+Four changes stop clocks that load nothing new. Each gate is the design's
+clock gate, with ``scan_en`` as its test enable.
+
+- Macro clocks. Each macro wrapper puts a clock gate between the core clock
+  and the macro's clock pin, enabled by the chip enable at the pin, so the
+  macro sees an edge only in a cycle that accesses it. The macro model draws
+  clock energy on every edge whatever its chip enable, so the coefficient
+  macros (accessed in under half of the workload's cycles) save most. The
+  read register and its pending flag stay on the core clock, so a read's data
+  is still taken in the next cycle, and the macro's output is unchanged
+  between accesses.
+- Classifier. The previous-beat register and stages C1 to C3 load only for a
+  beat whose line is a block's first row, the only lines whose fresh class is
+  used; the other three rows read the class store. A tag travels with the beat
+  from the window's output, one register a stage. A value that a stage holds
+  from an earlier line reaches only the classes of apron beats at the start
+  and end of a line, which are neither read nor stored.
+- Input unit. The pending header, the stripe's height and column base, each
+  CTU slot, the parser state with the coefficient address, each 40-bit part
+  of a coefficient packet, and skid entry 3 load behind gates of their own in
+  place of hold muxes. A group with a synchronous reset is enabled by its load
+  enable or the internal reset, so that reset reaches it. Skid entries 0 to 2
+  and the line and beat counters are as before: they load on nearly every pop
+  or beat.
+- Coefficient register. It loads on the block's first beat, which read the
+  word, and holds for the second, which carries the same word.
+
+Clock tree and power
+^^^^^^^^^^^^^^^^^^^^
+
+The tree is built with larger sink clusters (up to 50 sinks over 80 um) and a
+30 ps limit on its own skew, within the targets of 300 ps insertion and 40 ps
+skew at SS. Each macro's gate stands beside the macro with a buffer that
+drives the pin; a tap buffer on the register tree, placed where the tree's
+pin is, drives the gate, and the tap is chosen so that the macro is clocked
+ahead of the registers for hold into its inputs. Cells with slack are
+downsized on the global routes. The run record gives the power by group and
+unit, each measure's saving, and the power of the idle block.

@@ -91,8 +91,10 @@ lp-check: lp-src
 lp-check-final: lp-src
 	$(lp_make) check-final
 
-lp-check-unknown: lp-src
+lp-check-unknown: lp-final
 	$(lp_make) check-unknown
+	FOURSTATE_SIM="$(fourstate_sim)" python3 scripts/check_unknown.py --design $(LP)/design.json \
+	  --work $(LP)/verif/unknown_final --netlist $(LP)/final.v
 
 lp-check-scan: lp-src
 	$(lp_make) check-scan
