@@ -132,3 +132,11 @@ lp-signoff: lp-handoff
 	SIGNOFF_RUN="$(run_signoff_lp)" SIGNOFF_LOG=build/signoff_lp SIGNOFF_CHECKS="$(LP_CHECKS)" scripts/signoff.sh
 
 endif
+
+# Hold into the macro inputs at FF before (2.2) and after (2.3), with the macro clocks' lead
+.PHONY: lp-macro-hold
+lp-macro-hold: lp-final
+	for level in $(ECO2) $(LP); do \
+	  LAYOUT=$$level/final.odb SDC=$(GRADE_DIR)/constraints/alf_func.sdc $(run_macro_hold) > $$level/macro_hold.log; \
+	  grep '^MACRO' $$level/macro_hold.log | sed "s|^|$$(basename $$level) |" || exit 1; \
+	done | tee $(LP)/macro_hold.txt
