@@ -62,6 +62,27 @@ alf_1g25_eco1,setup_slack_ns,0.023811
 alf_1g25_eco1,synth_cells,30504
 alf_1g25_eco1,timed_endpoints,36846
 alf_1g25_eco1,wire_length_um,289366
+alf_1g25_lp,bench_cycles,21178
+alf_1g25_lp,bench_drain_waits,705
+alf_1g25_lp,bench_in_samples_per_kcycle,1999
+alf_1g25_lp,bench_stall_falls,3726
+alf_1g25_lp,bench_stall_lines,152
+alf_1g25_lp,bench_stall_longest_lag,1
+alf_1g25_lp,bench_stall_out_beats,18848
+alf_1g25_lp,bench_stall_withheld_pct,49.5
+alf_1g25_lp,cell_area_um2,6304.71
+alf_1g25_lp,core_area_um2,22641.5
+alf_1g25_lp,die_area_um2,23987.1
+alf_1g25_lp,excepted_endpoints,4
+alf_1g25_lp,exceptions,6
+alf_1g25_lp,hold_slack_ns,0.010211
+alf_1g25_lp,max_delays_ns,5.8
+alf_1g25_lp,period_ns,0.8
+alf_1g25_lp,power_mw,56.4587
+alf_1g25_lp,setup_slack_ns,0.01863
+alf_1g25_lp,synth_cells,30205
+alf_1g25_lp,timed_endpoints,35526
+alf_1g25_lp,wire_length_um,293395
 alf_1g25_spare,bench_cycles,21178
 alf_1g25_spare,bench_drain_waits,705
 alf_1g25_spare,bench_in_samples_per_kcycle,1999
