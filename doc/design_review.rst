@@ -19,7 +19,8 @@ The spare cells of release 2.1 were reviewed as a plan by two readers who had
 no part in it (rows SP1 to SP7, numbered so beside the second review's S1 to
 S5). The metal-only ECO of release 2.2 was reviewed as a plan by one reader
 who had no part in it (rows ME1 to ME5, numbered so beside release 1.1's E1
-to E7).
+to E7). The power recovery of release 2.3 was reviewed as a plan by one reader
+who had no part in it (rows PW1 to PW5).
 The last column names the testbench runs, sign-off checks and run records that
 cover each case, and says how they came out.
 
@@ -539,6 +540,67 @@ cover each case, and says how they came out.
        as special wiring and splices only the listed nets into 2.1's DEF.
      - Sign-off frozen check and ``nets_rerouted`` goal: 9 of at most 9,
        base layers and clock tree unchanged (MS1)
+   * - PW1
+     - The input unit's enable flops reset synchronously, and their load
+       enables are low during reset. Behind a clock gate enabled by the load
+       enable alone, reset never reaches them: the ``meet`` run resets after
+       three beats of a coefficient packet, the parser state survives, and
+       the two resent beats write the cut word. A stripe after reset without
+       a header would keep the old ``H`` and CTU slots.
+     - serious
+     - Every gated input group with a reset is enabled by its load enable or
+       the internal reset (header, stripe, both CTU slots, parser).
+     - Fault ``lp_parser_gate_without_reset`` fails ``meet`` (LS1); ``meet``
+       passes on 2.3's RTL and final netlist. The same fault on the header,
+       stripe or CTU slot groups is caught by no run (no locked run starts a
+       stripe after a reset without a new header): a listed weakness of the
+       bench
+   * - PW2
+     - The measures as first written saved about 4.7 to 4.9 mW against the
+       5.4 mW the goal needs: the enable-flop measure counted all 417 input
+       flops, and a threshold swap saves almost nothing, since the standard
+       cells leak about 0.05 mW at the typical corner.
+     - serious
+     - Enable flops counted as about 0.3 mW, a classifier measure added,
+       each measure's budget checked with the workload's activity, and the
+       half-rate column delay named as the next measure.
+     - Budget at synthesis (LB1) and sign-off's ``power_mw`` goal: 56.46 mW
+       of at most 58.0 (LS1), so the column delay was not taken
+   * - PW3
+     - The flow's macro clock step joins each macro's clock pin to an ungated
+       net through a buffer, so a gate in the wrapper would drive nothing;
+       the gate cannot drive the pin's 25 fF within the slew limit, and it
+       delays the macro clocks, which 2.1 held only 29 to 35 ps ahead against
+       a 40 ps aim.
+     - serious
+     - The step joins the gate's clock input, with gate and buffer beside
+       each macro, aimed earlier by their delay. The first layout (LX1) put
+       all five gates on one upper tree net with 102 to 122 ps of slew at
+       their clock inputs, so a tap buffer at the tree pin now drives each
+       gate.
+     - Macro gate check on the final netlist (5 of 5, and fails on a copy
+       with one macro on the tree), equivalence, sign-off clocks and hold
+       (LS1); hold into the macro inputs at FF 14.7 ps at the least (2.2:
+       12.4 ps), with the macros 15.3 to 32.7 ps ahead of the mean at SS
+       (2.2: 30.4 to 35.5)
+   * - PW4
+     - Gating skid entries 0 to 2 saves nothing on the workload, since they
+       shift on every pop, and moves their enables onto gate pins in the
+       input family, which had the least setup slack in 2.1.
+     - minor
+     - Skid entries 0 to 2 and the counters stay as they were; skid entry 3,
+       which loads only when three beats are held, is gated by a register
+       term alone.
+     - Gating table of 2.2 and 2.3 (run record). The bench never fills the
+       skid past three beats, so a wrong enable on entry 3 passes every run:
+       a listed weakness
+   * - PW5
+     - The plan's power table summed to 42.2 mW against its stated 41.5 mW,
+       the macros' leakage being counted twice.
+     - minor
+     - The macro row holds the macros' leakage; the standard cells' leakage
+       is inside the other rows.
+     - None needed
 
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,
@@ -588,3 +650,11 @@ register's value are unchanged in every cycle), multi-beat packets and a
 first flag while a packet is open, a reset inside a long packet, hold at FF,
 scan shift, the ``[frozen]`` keep list, dont_touch on the used spares,
 utilization and the mask list.
+
+The power recovery reader found sound: the macro gating's arithmetic (the
+same clock energy on every edge, whatever the chip enable) and its function
+(the gate's enable covers writes, reset and scan, and the read register stays
+on the core clock), the coefficient register loading only on the beat that
+read, the area of five gates, setup on the macro enables, IR drop and SLVT
+share, scan shift, 2.2's figures, the column delay's estimate and its area
+reason, and the faults planned for each measure.

@@ -49,6 +49,14 @@ made again (``masks.txt``). Its views come from ``make eco2-handoff`` in
 ``build/alf_1g25_eco1/handoff/``, with the spare list marking the used spares
 and the mask list beside the other views.
 
+Release 2.3 is release 2.2's function laid out again for power inside the
+same outline, with 1.0's pins (layers and rectangles), supply straps,
+constraints, port budgets and modes, and 40 spare clusters placed by 2.1's
+rule on its own placement. The chip places it as it places 1.0. What differs
+for the top is its clock figures and its power, given in "Release 2.3" below.
+Its views come from ``make lp-handoff`` in ``build/alf_1g25_lp/handoff/``,
+with the spare list beside the other views.
+
 Hand-off views
 --------------
 
@@ -433,6 +441,55 @@ detailed router moved a neighbouring wire when it cleared its own markers, so
 the routing runs in a session read from 2.1's DEF in which every routed net
 near the edit is held as special wiring, and only the touched nets are
 spliced into 2.1's DEF. A later change on 2.2 can take the same way.
+
+Release 2.3
+-----------
+
+Release 2.3 is timed like release 2.1, with the same SDCs and port budgets,
+and is a drop-in for 2.2: same ports, pin shapes and order, outline, macros,
+modes and 16 scan chains. Its layout figures (L) come from ``make
+lp-handoff`` and sign-off run LS1 on the layout of commit e220f1a:
+
+.. list-table:: Release 2.3 clock insertion in the timing models, rising edge, in ps (L)
+   :header-rows: 1
+
+   * - corner
+     - max at 20 ps input slew
+     - min at 20 ps
+     - max at 60 ps
+     - min at 60 ps
+   * - SS (``alf_top_slow.lib``)
+     - 225.6
+     - 173.8
+     - 235.6
+     - 183.7
+   * - TT (``alf_top_typ.lib``)
+     - 169.7
+     - 126.9
+     - 177.2
+     - 134.5
+   * - FF (``alf_top_fast.lib``)
+     - 140.5
+     - 100.4
+     - 146.0
+     - 106.0
+
+The mean register clock arrival is 226.3 ps at SS, about 10 ps earlier than
+2.2's, so the top takes 2.3's own models. The registers spread by 28.1 ps of
+skew at SS (2.2: 19.9 ps), and the port registers lie within 11.3 ps of the
+mean (8.5 ps). Static IR drop is 1.00% on ``VDD`` and 0.88% on ``VSS``
+(estimate). The 16 scan chains hold 533 to 534 flops, 8,541 in all, and no
+spare; the four flops more than 2.2 are the classifier's and coefficient
+store's new tags. Every logic cell lies within 18.9 um of a full spare
+cluster, and ``spares.txt`` lists the 720 spares as for 2.1.
+
+Power for the SoC's budget (estimates, TT, 1.25 GHz): 56.5 mW on the
+workload (2.2: 63.4 mW), and 21.1 mW with the block idle, clock running and
+no sample beat while the reference bus carries traffic (2.2: 39.0 mW, own
+power runs LI1). Both include the 14.8 mW that the macros are stated to draw
+whatever they do. The idle figure falls because a macro not accessed takes no
+clock edge in 2.3. Both rest on the fakeram model, which charges clock energy
+on every edge in 2.2; a compiled memory would change both figures.
 
 Layout figures
 --------------

@@ -6,7 +6,9 @@ since commit 15c9918. The runs of release 1.1 use its patched RTL, and the
 runs of release 2.0 from G1 on the grade's RTL of commit 2798ba4, after the
 trials GX0 to GX2, and those of release 2.1 on the same RTL and 2.0's
 synthesized netlist. The runs of release 2.2 edit 2.1's final layout, and
-judge it against 2.2's patched RTL. Synthesis ran from commit 1dfc661. R0 repaired the placement that
+judge it against 2.2's patched RTL. The runs of release 2.3 lay out 2.3's
+RTL (2.2's with ``alf_1g25_lp/patches/rtl.patch``) afresh, from its own
+synthesis. Synthesis ran from commit 1dfc661. R0 repaired the placement that
 1dfc661's flow gives, with a script of its own. R1 to R7 ran on the layout flow
 while it was being written, and R8 to R16 on the flow as committed in 1ffa5ba.
 R8 to R14 used earlier values of two of its settings (the macro clock reach
@@ -758,6 +760,109 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - \-
      - 20 passed, 0 failed, 15.8 min; ``eco2-function`` 74 s
+   * - LP0
+     - 6413e21
+     - 2.2's power tables (own runs, MS1's table)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2.2 by group and unit: 63.42 mW (sign-off), own workload run 63.93 mW;
+       idle 38.97 mW (LI1's stimulus); gating table of 161 gates and 505 flops
+       on the ungated clock
+   * - LT1
+     - 8f27ee0
+     - tree step alone on 2.1's repaired placement, eight settings
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock group at SS 5.06 mW with 569 buffers (2.1's settings) to 4.29 mW
+       with 473 (clusters of 50 over 80 um, 30 ps limit), taken for 2.3
+   * - LX1
+     - before e220f1a: reach 50 um, no tap
+     - 2.3 to the final database
+     - +18.4
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - \-
+     - all five macro gates on one upper tree net: clock pin slew 122.4 ps at
+       ``u_lb1``'s gate; a tap buffer added. A try at 40 um before it left
+       ``u_lb0`` clocked 1.2 ps after the mean
+   * - LX2
+     - before e220f1a: taps to 120 um
+     - 2.3 final; sign-off power, slack, clocks, electrical
+     - +25.9
+     - \-
+     - +8.2
+     - 0
+     - \-
+     - \-
+     - taps at the upper net's driver: leads 7 to 65 ps, gate slews to 71 ps at
+       SS; 56.47 mW; reach set back to 50 um
+   * - LS0
+     - e220f1a
+     - 2.3 final; sign-off without faults and record
+     - +18.6
+     - \-
+     - +10.2
+     - 0
+     - 0
+     - 12,729
+     - 29 checks pass; mutants 30 of 30 and 19 of 20 on 2.3's RTL; 56.46 mW
+   * - LF1
+     - e220f1a
+     - sign-off faults group of 2.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22 of 24: two of 1.0's faults hidden by 2.3's gating
+       (``r1_linebuf_read_on_step``, ``s1_coef_word_every_step``), left out; four
+       of 2.2's rewritten for 2.3's input unit
+   * - LB1
+     - e220f1a
+     - each measure alone synthesized, own workload run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,095.3
+     - savings at synthesis 3.96, 1.08, 0.37 and 0.21 mW, 5.78 mW together
+       (53.98 to 48.20 mW, no parasitics)
+   * - LS1
+     - e220f1a
+     - full sign-off of 2.3 (``alf_1g25_lp``)
+     - +18.6
+     - \-
+     - +10.2
+     - 0
+     - 0
+     - 12,729
+     - SIGNOFF PASS, 30 checks with frozen and 22 faults, recorded in
+       runs/signoff.csv; 56.46 mW of at most 58.0; skew 28.1 ps, insertion
+       226.3 ps; all 10 own checks pass (macro gate check, spare check and
+       the ``packets`` run on the final netlist among them)
+   * - LI1
+     - e220f1a
+     - own idle power run on 2.2's and 2.3's final netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 38.97 mW (2.2) and 21.13 mW (2.3), the stated 14.80 mW of macro power in
+       both
 
 How the figures were taken
 --------------------------
