@@ -863,6 +863,39 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - 38.97 mW (2.2) and 21.13 mW (2.3), the stated 14.80 mW of macro power in
        both
+   * - LREL1
+     - 972f2bd
+     - ``signoff run --release`` of 2.3
+     - +18.6
+     - \-
+     - +10.2
+     - \-
+     - 0
+     - 12,729
+     - release bars, nothing open: SIGNOFF PASS, 31 checks with the lock,
+       frozen, all 22 faults and the record against LS1 (23 of 23)
+   * - LD1 to LD5
+     - 972f2bd
+     - decks check of 2.3, seeds 1 to 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - each draw PASS with 0 judged markers (32,383, 32,655, 32,749, 32,793 and
+       30,307 stock markers), LVS traced, GDS equal to the database in each
+   * - LCI
+     - 972f2bd
+     - ``bash .ci/run`` on a clean clone, empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21 passed, 0 failed, 30.6 min with a load of about 30 on 15 cores
+       (LS2, LREL1 and LD1 to LD5 beside it); ``lp-function`` 112 s
 
 How the figures were taken
 --------------------------
