@@ -896,6 +896,31 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - 21 passed, 0 failed, 30.6 min with a load of about 30 on 15 cores
        (LS2, LREL1 and LD1 to LD5 beside it); ``lp-function`` 112 s
+   * - LS2
+     - d53589f
+     - ``make signoff`` on a clean clone, six levels
+     - +18.6
+     - \-
+     - +10.2
+     - \-
+     - 0
+     - 12,729
+     - final DEFs byte-identical to S3's, E1's, GS1's, SS1's, MS1's and LS1's;
+       1.0 to 2.2 SIGNOFF PASS with every own check (6, 5, 8, 9, 8) and the
+       record; 2.3 29 checks and 10 own checks passed, the record check failed
+       alone (no 2.3 row in that commit's runs/signoff.csv); 127.6 min with
+       LREL1, LD1 to LD5 and LCI beside it
+   * - LS2b
+     - 2f25862
+     - ``make lp-signoff`` in LS2's clone, brought to 2f25862
+     - +18.6
+     - \-
+     - +10.2
+     - \-
+     - 0
+     - 12,729
+     - SIGNOFF PASS, 30 checks with the record (23 of 23) and 22 faults, and
+       all 10 own checks; 17.1 min
 
 How the figures were taken
 --------------------------
