@@ -921,6 +921,17 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 12,729
      - SIGNOFF PASS, 30 checks with the record (23 of 23) and 22 faults, and
        all 10 own checks; 17.1 min
+   * - LCI2
+     - 6ffc6e6
+     - ``bash .ci/run`` on a clean clone, empty HOME, idle machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21 passed, 0 failed, 12.0 min; ``lp-function`` (2.3's model tests and
+       twelve bench runs on 2.3's RTL) 48 s
 
 How the figures were taken
 --------------------------
