@@ -14,7 +14,9 @@ K4_PERIOD_NS := 0.8889
 K4_OWN_PATCHES := $(sort $(wildcard $(K4_DIR)/patches/*.patch))
 K4_PATCHES ?=
 K4_CHECKS := 4k-check 4k-check-final 4k-check-unknown 4k-check-scan 4k-equiv-final 4k-stall 4k-meet-netlist \
-  4k-check-spares 4k-check-macro-gates
+  4k-check-coef 4k-check-spares 4k-check-macro-gates
+# Spare clusters of 3.0's layout (alf_4k/flow/settings_spare.tcl)
+K4_SPARE_CLUSTERS := 36
 K4_OWN := $(sort $(shell find $(K4_DIR) -type f 2>/dev/null))
 # The runs of the final netlist: the grade's G1 runs and the packets run
 K4_NETLIST_RUNS = $(GRADE_MEET_RUNS),+test=packets +seed=1
@@ -23,7 +25,7 @@ k4_make = $(MAKE) --no-print-directory -C $(K4_SRC) BUILD=$(abspath $(K4)) THREA
   kit_scripts="flow/kit.tcl flow/settings.tcl flow/release1_pins.txt flow/settings_spare.tcl flow/spares.tcl \
   flow/scan_restitch.tcl"
 k4_spare_files = --def $(K4)/final.def --netlist $(K4)/final.v --floorplan $(K4)/floorplan.def \
-  --chains $(K4)/scan_chains.txt
+  --chains $(K4)/scan_chains.txt --clusters $(K4_SPARE_CLUSTERS)
 
 .PHONY: 4k 4k-src 4k-function 4k-synth 4k-floorplan 4k-place 4k-cts 4k-groute 4k-route 4k-final 4k-handoff \
   4k-picture 4k-layout-early $(K4_CHECKS) 4k-signoff
@@ -108,6 +110,10 @@ $(K4)/design.json: $(K4)/src.sha
 4k-meet-netlist: 4k-final
 	cd $(K4_SRC) && BENCH_SIM="$(stall_sim)" python3 scripts/bench_netlist.py --netlist $(abspath $(K4))/final.v \
 	  --runs "$(K4_NETLIST_RUNS)" --work $(abspath $(K4))/meet_netlist
+
+# G2's query at one lane: the coefficient register loads lane L2 alone
+4k-check-coef: 4k-final
+	python3 scripts/check_coef_loads.py --lanes 1 $(K4)/final.v
 
 4k-check-spares: 4k-final
 	python3 scripts/check_spares.py $(k4_spare_files)

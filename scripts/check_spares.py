@@ -682,12 +682,12 @@ def run(options, check):
     listed = spares_by_cluster(netlist.masters, check, "netlist")
     clusters = sorted(set(placed) | set(listed))
     print("Clusters: %d (%s to %s), %d expected" % (len(clusters), clusters[0] if clusters else "-",
-                                                  clusters[-1] if clusters else "-", CLUSTERS))
-    if len(clusters) != CLUSTERS:
-        check.miss("%d spare clusters, not %d" % (len(clusters), CLUSTERS))
-    strays = [cluster for cluster in clusters if int(cluster) >= CLUSTERS]
+                                                  clusters[-1] if clusters else "-", options.clusters))
+    if len(clusters) != options.clusters:
+        check.miss("%d spare clusters, not %d" % (len(clusters), options.clusters))
+    strays = [cluster for cluster in clusters if int(cluster) >= options.clusters]
     if strays:
-        check.miss("clusters %s are outside 00 to %02d" % (" ".join(strays), CLUSTERS - 1))
+        check.miss("clusters %s are outside 00 to %02d" % (" ".join(strays), options.clusters - 1))
     full = []
     spares = []
     for cluster in clusters:
@@ -852,6 +852,7 @@ def main():
     parser.add_argument("--endpoints", help="setup endpoints by path family, with slack")
     parser.add_argument("--list", help="spare list to write")
     parser.add_argument("--used", help="spare pins used by an ECO, one 'instance pin net' a line")
+    parser.add_argument("--clusters", type=int, default=CLUSTERS, help="clusters the layout must hold")
     options = parser.parse_args()
 
     check = Check()
