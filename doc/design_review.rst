@@ -20,7 +20,11 @@ no part in it (rows SP1 to SP7, numbered so beside the second review's S1 to
 S5). The metal-only ECO of release 2.2 was reviewed as a plan by one reader
 who had no part in it (rows ME1 to ME5, numbered so beside release 1.1's E1
 to E7). The power recovery of release 2.3 was reviewed as a plan by one reader
-who had no part in it (rows PW1 to PW5).
+who had no part in it (rows PW1 to PW5). The 4K derivative of release 3.0 was
+reviewed as a plan by one reader who had no part in it, against the RTL of the
+column phase and of 2.3's clock gating, the locked testbench and the first
+synthesis record; the reader found no serious fault and two minor ones (rows
+DK1 and DK2).
 The last column names the testbench runs, sign-off checks and run records that
 cover each case, and says how they came out.
 
@@ -601,6 +605,33 @@ cover each case, and says how they came out.
      - The macro row holds the macros' leakage; the standard cells' leakage
        is inside the other rows.
      - None needed
+   * - DK1
+     - The input rate was given as about 1,030 Msamples/s with 9% margin. A
+       3840-column picture needs 16 stripes (15 give only 3,720 output
+       columns), each of 2,160 lines and a five-line drain at 128 beats a
+       line, so one lane at a beat every two cycles needs about 1,064 M
+       cycles/s: 5.7% margin at 1.125 GHz and 4.7% at the goal of 990
+       samples per kilocycle. The same count gives the 8K block's 9.4%.
+     - minor
+     - Rate and margin restated; the goal of 990 stays, since the need is
+       about 946.
+     - The workload run's ``in_samples_per_kcycle``: 1000 on 3.0's RTL
+       (KF1) and at sign-off (KS1); the rate in the integration notes
+   * - DK2
+     - The plan said the fixed filter and the coefficient register run on
+       both phases. ``word_en`` is the cycle after a step, and the fixed
+       filter's and the output's even results load only then; with 2.3's
+       read tag the coefficient register loads once a block, in the cycle
+       after the step that brings the block to S0, and all four samples of
+       the block's two beats read that word. A load on both phases would
+       reload the same word, so a fault planted that way could never fail.
+     - minor
+     - The phase of each register stated (specification, "Release 3.0, the
+       4K derivative"); the planted fault is the coefficient register loaded
+       on the step alone, which gives the first even sample the word of two
+       beats before.
+     - Fault ``k4_coef_register_on_step`` fails the workload run (KS1), as
+       do the column phase's other three faults and the fourth skid entry's
 
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,
@@ -658,3 +689,18 @@ on the core clock), the coefficient register loading only on the beat that
 read, the area of five gates, setup on the macro enables, IR drop and SLVT
 share, scan shift, 2.2's figures, the column delay's estimate and its area
 reason, and the faults planned for each measure.
+
+The 4K derivative's reader found sound: a beat entering the output skid buffer
+on the third step after S0 (``TAIL`` = 2), the fixed filter's class held
+between steps, configuration beats parsed in the off cycles, ``pix_out_ready``
+falling between the two phases (only the odd phase waits, and the output skid
+buffer takes at most one beat), the first cycle after reset, coefficient
+writes never meeting a read, ``pix_in_ready`` one cycle after
+``pix_out_ready``, 2.3's fourth input skid entry (one lane is the first
+configuration that fills it), the ``badhdr`` case (it passes with no spare
+beat), the locked bench's cycle, progress and unknown-value limits at half
+rate (about 150,000 cycles for the longest runs against 300,000), the area
+chain and the die bound (about 4,480 um² of cells at most, 4.9% over the
+estimate), the west gap at 19.2 um and 98.6% with 1.0's contents, the 63 west
+and 38 east pins on M4 and M6, the macros' fit at the new height, and the size
+check's 72,000 cells.

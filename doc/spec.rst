@@ -852,3 +852,150 @@ pin is, drives the gate, and the tap is chosen so that the macro is clocked
 ahead of the registers for hold into its inputs. Cells with slack are
 downsized on the global routes. The run record gives the power by group and
 unit, each measure's saving, and the power of the idle block.
+
+Release 3.0, the 4K derivative
+------------------------------
+
+Release 3.0 is the block for the SoC family's 4K part, 3840 x 2160 at 120
+frames/s: release 2.3's function and clock gating with ``LANES`` = 1, at
+1.125 GHz, in an outline of its own. Ports, the side and layer of every pin,
+the order of the pins on each edge, modes, macros, the 16 scan chains and
+release 1.0's timing budgets are kept; the outline and the pin places are new.
+Its sources are 2.3's with one lane as ``alf_top``'s default, so the bench,
+synthesis and the equivalence check all elaborate one lane, and its limits are
+release 1.0's with the 4K rate and outline.
+
+Rate
+^^^^
+
+A 3840-column picture takes 16 stripes (15 give only 3,720 output columns),
+each of 2,160 lines and a five-line drain at 128 beats a line, so 120 frames
+a second need about 1,064 M cycles/s at a beat every two cycles. One lane at
+1.125 GHz gives 5.7% margin, and 4.7% at the goal of 990 samples per
+kilocycle.
+
+Column phase
+^^^^^^^^^^^^
+
+With one lane a beat takes two cycles: the step cycle, in which ``pipe_en`` is
+high, and the cycle after it. Outside reset, ``pipe_en``'s next value is low
+in any cycle in which it is high, so steps never fall on adjacent cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - load
+   * - the lane's four stages and the fixed filter's two
+     - on both phases: the even column of the beat at S0 in the cycle after
+       the step, its odd column in the next step cycle
+   * - the fixed filter's even result (``u_fixed_even``) and the output's
+       even result (``u_out_even``)
+     - in the cycle after a step, and held until the odd result follows
+   * - the coefficient register
+     - in the cycle after the step that brings a block to S0, the step
+       whose beat read the word; all four samples of the block's two beats
+       read it
+   * - the fixed filter's S0 pair (``u_fixed_s0``)
+     - on the step
+   * - line buffers, window, classifier, class store, tags, output skid
+       buffer and the input side
+     - on the step, as with two lanes
+
+A beat's tags move from S0 to the output skid buffer in two beats (``TAIL`` =
+2: the lane's four stages at two a beat), and the beat enters the output skid
+buffer with both samples, the odd one from the lane and the even one from
+``u_out_even``.
+
+Flow control at one lane
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``pipe_en`` is the same register as with two lanes, with the one-lane term
+added. When ``pix_out_ready`` falls in the cycle after a step, the even phase
+of that beat is already done: its registers load in that cycle whatever
+``pix_out_ready`` is, and only the odd phase, the next step, waits. The lane
+and the fixed filter hold their stages until it comes, and the output skid
+buffer takes at most one more beat, so it still holds at most two.
+``pix_in_ready`` is the same register: it is low in the cycle after any cycle
+in which ``pix_out_ready`` is low, and low while the input skid buffer will
+hold four beats, so it falls within one cycle of ``pix_out_ready``, inside the
+required three. A host that offers a beat every cycle fills the input skid
+buffer, since the pipeline takes one every two cycles: one lane is the first
+configuration that fills its fourth entry, which then takes the input in every
+cycle in which three beats are held.
+
+Clock gating at one lane
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.3's four measures hold at one lane as they stand. Each macro's gate
+follows its chip enable, and the macros are accessed only on steps, so their
+clocks run at most one cycle in two. The classifier's tag moves with the beat
+on steps. The input groups keep their enables and reset terms; skid entry 3,
+behind its own gate, now loads whenever three beats are held. The coefficient
+register is enabled by ``word_en`` and the tag of the beat that read the word,
+and ``word_en`` is high in the cycle after a step, so it loads once a block,
+one cycle later than with two lanes.
+
+Outline and floorplan
+^^^^^^^^^^^^^^^^^^^^^
+
+The first synthesis gave 23,293 cells and 7,222 registers, so the standard
+cells take 4,237.1 um² once every flop is a scan flop (the plan estimated
+about 4,270). With the macros' 6,423.9 um² a start utilization of 52% asks
+for 20,501.8 um², 433 rows of 3,248 sites at 1.5:1. The frozen core is 438
+rows of 3,213 sites, 173.502 x 118.260 um (20,518.3 um², 51.96%, 1.467:1):
+its width is release 1.0's less two M5 strap pitches (10.8 um), so CA and CB
+meet the straps as in 1.0, with CB across two straps of each supply, and the
+five extra rows widen the west gap. The die is 177.822 x 122.580 um
+(21,797.4 um², 9.1% below release 1.0's).
+
+The macros keep 1.0's arrangement, placed by the same script from the
+outline: LB0 and LB1 in the west column (93.6 of 118.26 um), PB on the south
+edge facing LB1 across the 12.96 um channel, CA on the east edge with its read
+data ending on the centre line, and CB 13.284 um west of it, facing it.
+
+The west gap between LB0 and LB1 is 20.34 um between the halos (24.93 in
+1.0), 718.1 um² with the column's width of 35.41 um. Release 1.0's placement
+held 585.1 um² of cells there (66.4%): 1,042 reference-stage flops, 1,087
+port buffers and 137 other cells. The same contents would fill 81.5% of the
+smaller gap, so the reference stages spill east of the column at placement:
+3.0's placement holds 955 reference flops and 991 port buffers in the gap,
+513.0 um² (71.4%), and the rest of both stages stands just east of LB0 and
+LB1. The reference bus keeps 1.0's pin places, from x = 2.2 to 34.9 um over
+the west column, since the column and its margin are unchanged.
+
+Pins are placed by the pin script from the outline. The reference bus is
+placed as in 1.0 and ``core_clk`` on the M7 track at the north edge's
+centre (x = 88.912 um). The 63 west pins take 1.0's order and layers (34 on
+M4, 29 on M6) between the halos of LB1 and LB0, spread evenly, one every
+0.32 um, each on a track of its layer at least two tracks from the last pin
+on that layer. The 38 east pins (21 on M4, 17 on M6) do the same over the
+9.6 um between CA's halo and the die's top margin. The integration notes give
+the pin table.
+
+The placer puts the lane south of the centre line (middle 80% of its cells
+at x 103 to 133 um, y 20 to 61 um), with the coefficient register spread
+between it and CB (x 109 to 149 um), so the broadcast reaches one lane's 739
+loads. The window's column delay stands west of the lane and the classifier
+north of PB, as in 1.0.
+
+Two other arrangements were taken to global route. The second reference stage
+in a region of its own east of the west column (x 37.6 to 51.6 um, y 45 to
+78 um) cleared the gap to 39.8% but turned every bit twice, and global routing
+overflowed by 45 tracks with 11% more wire. The outline at exactly 1.5:1 (433
+rows of 3,248 sites) routed without overflow, with an 18.99 um gap and CB
+across one strap of each supply. The chosen outline routed without overflow
+and keeps 1.0's strap phase at the east macros.
+
+Clock tree, scan and hold
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree, the macro gates and the repair are 2.3's, with three changes that
+remove delay cells at their cause. Once the tree is built, the scan chains are
+stitched again by clock leaf: the flops are grouped by the clock net at their
+pin, the groups walked in bands, and the walk cut into 16 chains of 451 or
+452, so a hop joins two leaves only between groups. Where no tree pin within
+50 um arrives early enough for a macro's clock, pins up to 110 um count, with
+a relay buffer halfway to the macro's gate, so LB0 and LB1 are clocked ahead
+of the registers like the other macros. Global route repairs hold to a 12 ps
+margin.

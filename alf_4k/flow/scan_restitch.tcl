@@ -51,7 +51,8 @@ proc head_net {chain} {
   }
 }
 
-# Tail of each chain: the repeater nearest the flops on the way back from scan_out[i]
+# Tail of each chain: on the way back from scan_out[i], the input of the last repeater that the
+# scan output has to itself; a net with other loads, or a flop's own output, is the logic's
 proc tail_pin {chain} {
   set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
   while {1} {
@@ -61,7 +62,11 @@ proc tail_pin {chain} {
     }
     set input [[$driver getInst] findITerm A]
     set source [driver_of [$input getNet]]
-    if {$source ne "" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
+    if {$source eq ""} {
+      error "Scan: the path to scan_out\[$chain\] has an undriven net"
+    }
+    set loads [expr {[llength [[$input getNet] getITerms]] - 1 + [llength [[$input getNet] getBTerms]]}]
+    if {$loads > 1 || ![is_repeater [$source getInst]]} {
       return $input
     }
     set net [$input getNet]
