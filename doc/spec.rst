@@ -954,15 +954,17 @@ outline: LB0 and LB1 in the west column (93.6 of 118.26 um), PB on the south
 edge facing LB1 across the 12.96 um channel, CA on the east edge with its read
 data ending on the centre line, and CB 13.284 um west of it, facing it.
 
-The west gap between LB0 and LB1 is 20.34 um between the halos (24.93 in
-1.0), 718.1 um² with the column's width of 35.41 um. Release 1.0's placement
-held 585.1 um² of cells there (66.4%): 1,042 reference-stage flops, 1,087
-port buffers and 137 other cells. The same contents would fill 81.5% of the
-smaller gap, so the reference stages spill east of the column at placement:
-3.0's placement holds 955 reference flops and 991 port buffers in the gap,
-513.0 um² (71.4%), and the rest of both stages stands just east of LB0 and
-LB1. The reference bus keeps 1.0's pin places, from x = 2.2 to 34.9 um over
-the west column, since the column and its margin are unchanged.
+The west gap between LB0 and LB1 is 20.28 um between the halos (24.89 in
+1.0), 718.1 um² with the column's width of 35.41 um (881.3 in 1.0). Release
+1.0's placement held 585.1 um² of cells there (66.4%): 1,042 reference-stage
+flops, 1,087 port buffers, 137 taps and 1,709 other cells, and its final
+layout, with the hold cells, 712.5 um² (80.8%). The same contents would fill
+81.5% of the smaller gap at placement, so the reference stages spill east of
+the column: 3.0's placement holds 955 reference flops and 991 port buffers in
+the gap, 513.0 um² (71.4%), and the rest of both stages stands just east of
+LB0 and LB1. Its final layout holds 590.0 um² there (82.2%). The reference
+bus keeps 1.0's pin places, from x = 2.2 to 34.9 um over the west column,
+since the column and its margin are unchanged.
 
 Pins are placed by the pin script from the outline. The reference bus is
 placed as in 1.0 and ``core_clk`` on the M7 track at the north edge's

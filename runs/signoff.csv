@@ -104,6 +104,27 @@ alf_1g25_spare,setup_slack_ns,0.023811
 alf_1g25_spare,synth_cells,30530
 alf_1g25_spare,timed_endpoints,36846
 alf_1g25_spare,wire_length_um,289296
+alf_4k,bench_cycles,41283
+alf_4k,bench_drain_waits,1412
+alf_4k,bench_in_samples_per_kcycle,1000
+alf_4k,bench_stall_falls,4656
+alf_4k,bench_stall_lines,152
+alf_4k,bench_stall_longest_lag,1
+alf_4k,bench_stall_out_beats,18848
+alf_4k,bench_stall_withheld_pct,49.8
+alf_4k,cell_area_um2,4780.36
+alf_4k,core_area_um2,20518.3
+alf_4k,die_area_um2,21797.4
+alf_4k,excepted_endpoints,4
+alf_4k,exceptions,6
+alf_4k,hold_slack_ns,0.008382
+alf_4k,max_delays_ns,5.8889
+alf_4k,period_ns,0.8889
+alf_4k,power_mw,35.0317
+alf_4k,setup_slack_ns,0.031074
+alf_4k,synth_cells,23288
+alf_4k,timed_endpoints,30270
+alf_4k,wire_length_um,231971
 alf_eco1,bench_cycles,21178
 alf_eco1,bench_drain_waits,705
 alf_eco1,bench_in_samples_per_kcycle,1999
