@@ -57,6 +57,14 @@ for the top is its clock figures and its power, given in "Release 2.3" below.
 Its views come from ``make lp-handoff`` in ``build/alf_1g25_lp/handoff/``,
 with the spare list beside the other views.
 
+Release 3.0 is a different block for a different part: the 4K derivative,
+2.3's function at one lane and 1.125 GHz in an outline of its own, 9.1%
+smaller in die area. Its ports, the side and layer of each pin, the order of
+the pins on each edge, modes, timing budgets and supply plan are 1.0's; the
+outline and the pin places are new, so the chip places it with its own pin
+table, given in "Release 3.0" below. Its views come from ``make 4k-handoff``
+in ``build/alf_4k/handoff/``, with the spare list beside the other views.
+
 Hand-off views
 --------------
 
@@ -490,6 +498,96 @@ power runs LI1). Both include the 14.8 mW that the macros are stated to draw
 whatever they do. The idle figure falls because a macro not accessed takes no
 clock edge in 2.3. Both rest on the fakeram model, which charges clock energy
 on every edge in 2.2; a compiled memory would change both figures.
+
+Release 3.0
+-----------
+
+Release 3.0 serves the SoC family's 4K part, 3840 x 2160 at 120 frames/s. A
+picture takes 16 stripes, each of 2,160 lines and a five-line drain at 128
+beats a line, so the block needs about 1,064 M cycles/s at a beat every two
+cycles. One lane at 1.125 GHz takes one sample a cycle: 5.7% margin, and
+4.7% at the goal of 990 samples per kilocycle (the workload gives 1,000, runs
+KF1 and KS1). The stream, packets and handshakes are 1.0's; only the rate
+halves: a beat is taken at most every other cycle, and ``pix_in_ready``
+still falls within one cycle of ``pix_out_ready``.
+
+It is timed with release 1.0's SDCs at 888.9 ps (``func``) and 5 ns
+(``shift``): 355 ps on ``pix_*``, 445 ps on ``ref_*`` and 40% elsewhere,
+27 ps of setup and 8 ps of hold uncertainty. Its layout figures (L) come from
+``make 4k-handoff`` and sign-off run KS1 on the layout of commit 5500cda.
+
+Outline: die 177.822 x 122.580 um (21,797.4 um²), core 173.502 x 118.260 um
+inside a 2.16 um margin. Supply: ``VDD`` and ``VSS`` on M9, 8 vertical straps
+of each, 1.6 um wide at a 21.6 um pitch (``VDD`` from x = 7.36 um, ``VSS``
+from 4.16 um), as for 1.0.
+
+.. list-table:: Release 3.0 pins (L)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - place
+     - layers
+   * - north
+     - ``ref_in_valid``, ``ref_in_data[511:0]`` (bit 0 at the west end),
+       ``core_clk``
+     - bus x = 2.172 to 34.908 um, as 1.0; ``core_clk`` x = 88.912 um
+     - M5 (342), M7 (171 and the clock)
+   * - south
+     - ``ref_out_valid``, ``ref_out_data[511:0]``
+     - each bit at its ``ref_in`` bit's x
+     - M5, M7
+   * - west
+     - ``pix_in_*``, ``core_rst_n``, ``scan_en``, ``scan_in[15:0]`` in 1.0's
+       order
+     - y = 51.344 to 71.292 um
+     - M4 (34), M6 (29)
+   * - east
+     - ``pix_out_*``, ``scan_out[15:0]`` in 1.0's order
+     - y = 110.988 to 120.300 um
+     - M4 (21), M6 (17)
+
+``summary.txt`` in the views lists every pin's place. The order along each
+edge is 1.0's, which sign-off's frozen check holds (``pin_order``, 0
+changes); a bus that enters 3.0 at the same x as 1.0's needs no change
+at the top.
+
+.. list-table:: Release 3.0 clock insertion in the timing models, rising edge, in ps (L)
+   :header-rows: 1
+
+   * - corner
+     - max at 20 ps input slew
+     - min at 20 ps
+     - max at 60 ps
+     - min at 60 ps
+   * - SS (``alf_top_slow.lib``)
+     - 186.2
+     - 94.4
+     - 194.1
+     - 99.9
+   * - TT (``alf_top_typ.lib``)
+     - 144.1
+     - 70.5
+     - 149.6
+     - 74.2
+   * - FF (``alf_top_fast.lib``)
+     - 120.1
+     - 56.6
+     - 124.1
+     - 59.1
+
+The mean register clock arrival is 230.0 ps at SS (sign-off), the registers
+spread by 28.3 ps of skew and the port registers lie within 9.9 ps of the
+mean. The models' minimum is the macros' clock gates, whose taps hang on the
+root buffer's input net so that the macros are clocked ahead of the
+registers; the top balances ``core_clk`` to the registers' arrival. Static IR
+drop is 0.71% on ``VDD`` and 0.68% on ``VSS`` (estimate). The 16 scan chains
+hold 451 or 452 flops, 7,222 in all, stitched by clock leaf, and no spare.
+The 36 spare clusters (648 cells) stand within 19.0 um of every logic cell,
+listed in ``spares.txt``.
+
+Power for the SoC's budget (estimates, TT, 1.125 GHz): 35.0 mW on the
+workload (KS1), 13.0 mW of it the macros' stated power.
 
 Layout figures
 --------------

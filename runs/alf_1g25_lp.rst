@@ -254,11 +254,14 @@ start utilization, without / with   52.56 / 52.95%  52.42 / 52.82%
 spare reach                         23.4 um         18.9 um (40 full clusters)
 cells by ``synth_cells``            30,504          30,205
 placed cells                        40,744          41,348
-hold cells (``hold*``)              5,751           6,521
+hold cells (``hold*``)              5,751           6,629
 IR drop VDD / VSS                   1.06 / 0.91%    1.00 / 0.88%
 ==================================  ==============  ==============
 
-The layout took about 8 minutes from synthesis to the final database.
+The layout took about 8 minutes from synthesis to the final database. The
+hold-cell count was first given here as 6,521, which is the count of the
+earlier layout LX2; LS1's final netlist holds 6,629 (``scripts/hold_cells.py``,
+run record "Release 3.0: the 4K derivative").
 
 .. image:: alf_1g25_lp_layout.png
 

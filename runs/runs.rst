@@ -8,7 +8,8 @@ trials GX0 to GX2, and those of release 2.1 on the same RTL and 2.0's
 synthesized netlist. The runs of release 2.2 edit 2.1's final layout, and
 judge it against 2.2's patched RTL. The runs of release 2.3 lay out 2.3's
 RTL (2.2's with ``alf_1g25_lp/patches/rtl.patch``) afresh, from its own
-synthesis. Synthesis ran from commit 1dfc661. R0 repaired the placement that
+synthesis. The runs of release 3.0 lay out 3.0's copy (2.3's RTL at one
+lane) from its own synthesis, in its own outline. Synthesis ran from commit 1dfc661. R0 repaired the placement that
 1dfc661's flow gives, with a script of its own. R1 to R7 ran on the layout flow
 while it was being written, and R8 to R16 on the flow as committed in 1ffa5ba.
 R8 to R14 used earlier values of two of its settings (the macro clock reach
@@ -933,6 +934,107 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 21 passed, 0 failed, 12.0 min; ``lp-function`` (2.3's model tests and
        twelve bench runs on 2.3's RTL) 48 s
 
+   * - KF1
+     - 8bf4697
+     - ``make 4k-function``: model tests and the twelve bench runs on 3.0's RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all pass; workload 1000 samples per kilocycle in 41,283 cycles
+   * - KM1
+     - 8bf4697
+     - coverage and mutants on 3.0's RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lines 99.3%, branches 99.3% (the output skid buffer's second entry, unreachable at one lane); mutants 30 of 30, 19 of 20 (survivor 106)
+   * - KS0
+     - 8bf4697
+     - 3.0's first synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,982.7
+     - 23,293 cells, 7,222 registers; 4,237.1 um² of cells with scan flops (plan about 4,270); core 438 x 3,213 sites set from it
+   * - KT1
+     - 8bf4697
+     - global route, second reference stage in a region east of the west column
+     - \-
+     - \-
+     - \-
+     - 45
+     - \-
+     - \-
+     - 311,622 um of wire, tightest area 103% at the gap's mouth: rejected
+   * - KT2
+     - 8bf4697
+     - global route, outline at 1.5:1 (433 x 3,248)
+     - +25.5
+     - 0.0
+     - +15.0
+     - 0
+     - \-
+     - \-
+     - routes; CB on one strap of each supply and an 18.99 um gap: not taken
+   * - KL1
+     - 8bf4697 (2.3's flow as it stands)
+     - 3.0 final database and sign-off without faults
+     - +31.7
+     - \-
+     - +8.1
+     - 0
+     - 0
+     - \-
+     - 29 checks pass, the record not yet written; 35.03 mW; 6,238 hold cells of 33,530 placed (18.6%), 3,299 on scan hops
+   * - KX1
+     - 8bf4697
+     - 3.0 with the first scan restitch, sign-off
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - equivalence failed: 14 coefficient register bits, the scan output's path moved at a buffer that also drove logic; restitch mended in 5500cda
+   * - KL2
+     - 5500cda with ``no_relays`` and ``hold_margin_15`` trials
+     - 3.0 final database
+     - +23.9 (est.)
+     - \-
+     - +12.7 (est.)
+     - 0
+     - 0
+     - \-
+     - scan chains by clock leaf: 3,360 hold cells of 30,626, scan hops 485
+   * - KL3
+     - 5500cda with the ``hold_margin_15`` trial
+     - 3.0 final database
+     - +26.1 (est.)
+     - \-
+     - +10.7 (est.)
+     - 0
+     - 0
+     - \-
+     - macro clock relays: LB0 and LB1 from 7.5 and 16.6 ps late to 28.7 and 27.2 ps early; 2,638 hold cells
+   * - KS1
+     - 5500cda
+     - full sign-off of 3.0 (``alf_4k``), ``--record``
+     - +31.1
+     - \-
+     - +8.4
+     - 0
+     - 0
+     - 11,272
+     - SIGNOFF PASS, 30 checks with frozen ports and pin order and 27 faults; 35.03 mW; 2,322 hold cells of 29,591 (7.8%); all 10 own checks pass
+
 How the figures were taken
 --------------------------
 
@@ -977,7 +1079,8 @@ the ECO of release 1.1 (E1, ES0, ES1, D1 to D6, ES2, EREL1, ES3 and EREL2).
 Release 2.0: the block at 1.25 GHz (GS0, GX0 to GX2, G1, GS1, GD1 to GD6,
 GS2 and GREL1). Release 2.1: the 1.25 GHz grade with spare cells (SP0, SX1,
 SX2, SS1, SS2a, SS2, SREL1 and SD1 to SD6). Release 2.2: a metal-only ECO on
-the spare base of 2.1 (MP1, MX1, MX2, MS0, MS1, MS2, MREL1, MD1 to MD5, MCI and MCI2).
+the spare base of 2.1 (MP1, MX1, MX2, MS0, MS1, MS2, MREL1, MD1 to MD5, MCI and MCI2). Release 3.0: the 4K
+derivative (KF1, KM1, KS0, KT1, KT2, KL1 to KL3, KX1, KS1 and the runs after it).
 
 Full sign-off
 -------------
