@@ -7,7 +7,7 @@ import re
 
 MACROS = ("fakeram7_64x256", "fakeram_256x128", "fakeram7_256x32")
 UNITS = ("u_input", "u_flow", "u_linebuf", "u_window", "u_classifier", "u_coef_store", "g_lane[0]", "g_lane[1]",
-         "u_output", "u_ref_stage1", "u_ref_stage2", "u_sync")
+         "g_column_phase", "u_output", "u_ref_stage1", "u_ref_stage2", "u_sync")
 TOP_REGISTERS = "alf_top registers"
 CLOCK_TREE = "clock tree"
 SPARES = "spare cells"
@@ -18,7 +18,7 @@ ROWS = UNITS + (TOP_REGISTERS, CLOCK_TREE, SPARES, PORT_BUFFERS, REPAIR, PHYSICA
 
 # Names that the layout steps give to the cells they add
 NAME_RULES = (
-    (re.compile(r"^(clkbuf_\S+|macro_clock\d+|macro_tap\d+)$"), CLOCK_TREE),
+    (re.compile(r"^(clkbuf_\S+|macro_clock\d+|macro_tap\d+|macro_relay\d+)$"), CLOCK_TREE),
     (re.compile(r"^spare_\d+_\w+$"), SPARES),
     (re.compile(r"^(input|output)\d+$"), PORT_BUFFERS),
     (re.compile(r"^(hold|rebuffer|remap|wire|split|clone|max_cap|max_length|load_slew)\d+$"), REPAIR),
