@@ -587,7 +587,12 @@ The 36 spare clusters (648 cells) stand within 19.0 um of every logic cell,
 listed in ``spares.txt``.
 
 Power for the SoC's budget (estimates, TT, 1.125 GHz): 35.0 mW on the
-workload (KS1), 13.0 mW of it the macros' stated power.
+workload (KS1), and 18.4 mW with the block idle, clock running and no sample
+beat while the reference bus carries traffic (own power run KI1). Both
+include the 13.0 mW that the macros are stated to draw whatever they do. Per
+output sample the 4K block takes 34.1 pJ against 2.3's 25.3 pJ at the same
+clock, since a sample takes two cycles while the stated macro power, the
+reference stages and the tree run every cycle.
 
 Layout figures
 --------------

@@ -162,6 +162,22 @@ cause, and is built from the same placement:
   and gate. All five taps then hang on the root buffer's input net: CA 27.1,
   CB 33.0, LB0 28.7, LB1 27.2 and PB 56.7 ps ahead of the mean (aim 40),
   clock-pin slews 19 to 35 ps. Macro and mixed cells fell from 1,060 to 394.
+  On KS1's routed layout (``scripts/macro_hold.tcl`` run by the layout tool
+  with its own extraction, as ``make lp-macro-hold`` runs it for 2.2 and 2.3)
+  the leads at SS are larger than the tree step's estimate, and past the aim:
+
+  =====================  ==================  ==================
+  macro                  2.3: hold / lead    3.0: hold / lead
+  =====================  ==================  ==================
+  ``u_coef_a``           24.2 / 24.3 ps      20.2 / 47.5 ps
+  ``u_coef_b``           35.2 / 25.3 ps      33.3 / 57.3 ps
+  ``u_lb0``              20.4 / 15.3 ps      22.3 / 51.0 ps
+  ``u_lb1``              21.6 / 20.5 ps      18.3 / 47.5 ps
+  ``u_pb``               14.7 / 32.7 ps      25.6 / 78.0 ps
+  =====================  ==================  ==================
+
+  (hold: the worst input's slack at FF; lead: the mean register arrival less
+  the macro's clock arrival at SS.)
 - The repair's margin (KS1). Global route repaired hold to 15 ps, and KL1 met
   hold at FF by 8.1 ps at sign-off. 12 ps took the scan hops that need only a
   little delay out (457 to 215) and gives +8.4 ps at sign-off.
@@ -263,3 +279,130 @@ Goals: ``bench_in_samples_per_kcycle`` 1000 (at least 990), ``die_area_um2``
 21,797 (at most 22,300), ``clock_latency_ns`` 0.230 (at most 0.300),
 ``clock_skew_ns`` 0.0283 (at most 0.040). Frozen: ports and pin order, 0
 changes against 1.0's final DEF. DRC: 0 judged markers, 28,376 stock.
+
+Own checks on KS1's layout
+--------------------------
+
+All ten pass (commit 846c48b, run one after another):
+
+=============================  =========================================================================
+check                          result
+=============================  =========================================================================
+``4k-check``                   floorplan and placed DEF: 51.96% at the floorplan, pins 63 west and 38
+                               east, 0 misplaced, reference bus ending at x 34.91 um
+``4k-check-final``             final DEF: macros as placed, 16 chains of 451 or 452, SLVT 8.5%
+``4k-check-unknown``           RTL, synthesized and final netlists: 7,825 cycles, 1,984 of 1,984
+                               output beats, control outputs unknown in 0 cycles
+``4k-check-scan``              16 chains, 516 shift cycles at 5.0 ns, 15,012 checks, 0 mismatches
+``4k-equiv-final``             final netlist equal to 3.0's RTL
+``4k-stall``                   seeds 1 and 2 on the RTL and the final netlist: 18,848 beats,
+                               49.8% and 49.0% withheld, 4,656 and 4,561 falls, longest lag 1
+``4k-meet-netlist``            ``meet``, ``midwrite``, ``ctuwin`` (the G1 runs) and ``packets``, on the
+                               RTL and the final netlist: 8 of 8
+``4k-check-coef``              the G2 query at one lane: 739 coefficient register loads, all lane L2
+``4k-check-spares``            36 clusters, 648 spares, 51.96% and 52.35%, reach 19.0 um
+``4k-check-macro-gates``       5 of 5 macros behind a gate of their own; 4 of 5 on the bad copy
+=============================  =========================================================================
+
+Power (KS1, KP1, KI1)
+---------------------
+
+Sign-off's power of 3.0 on the workload at TT and 1.125 GHz is 35.03 mW:
+the per-instance table's 22.03 mW and the macros' stated 13.00 mW (three
+fakeram7_64x256 at 3.0 and two 256-word macros at 2.0, which follow no
+activity). 2.3's is given beside it at 1.25 GHz (LS1) and scaled to 888 ps
+(its table's internal and switching power times 0.8/0.888, leakage as it is,
+and the stated macro power at 1.125 GHz, 13.0 mW, as in 1.0's and 3.0's
+limits). The workload is the same case, 18,848 output beats of two samples:
+2.3 takes 21,178 cycles and 3.0 41,283, so energy per output sample is the
+figure that compares. (The bench clocks at 888 ps for 888.9, as sign-off
+notes; 0.1%.)
+
+==================================  ===============  ===============  ===============
+group (sign-off tables)             2.3, 1.25 GHz    2.3, scaled      3.0 (KS1)
+==================================  ===============  ===============  ===============
+macros, Liberty                     13.459 mW        12.189 mW        6.614 mW
+flops                               13.666 mW        12.314 mW        7.204 mW
+clock buffers and gates             5.794 mW         5.220 mW         3.288 mW
+other logic                         8.740 mW         7.879 mW         4.926 mW
+stated macro power                  14.800 mW        13.000 mW        13.000 mW
+total                               56.459 mW        50.602 mW        35.032 mW
+energy per output sample            25.38 pJ         25.25 pJ         34.07 pJ
+the same without stated power       18.72 pJ         18.76 pJ         21.43 pJ
+==================================  ===============  ===============  ===============
+
+By unit (``make power-units`` on each sign-off table, which sums to
+sign-off's total; ``scripts/power_netlist.py`` takes ``g_column_phase`` as a
+unit and the macro clock relays into the clock tree from commit b0ce5a8):
+
+=======================  ==============  ============  ====================
+unit                     2.3 scaled mW   3.0 mW        pJ a sample, 2.3/3.0
+=======================  ==============  ============  ====================
+``u_linebuf``            11.029          5.980         5.50 / 5.82
+``u_coef_store``          3.523          1.942         1.76 / 1.89
+lanes                     9.271          4.615         4.63 / 4.49
+``u_window``              3.550          1.845         1.77 / 1.80
+``u_classifier``          0.871          0.462         0.43 / 0.45
+``u_input``               0.514          0.523         0.26 / 0.51
+``u_output``              0.082          0.113         0.04 / 0.11
+``g_column_phase``        \-             0.058         \- / 0.06
+reference stages          1.498          1.469         0.75 / 1.43
+clock tree                4.259          2.694         2.13 / 2.62
+port buffers              1.262          1.257         0.63 / 1.22
+hold and repair cells     1.725          1.050         0.86 / 1.02
+=======================  ==============  ============  ====================
+
+At the same clock 3.0 draws 35.0 mW against 50.6, but a sample takes two
+cycles, so it costs 34.1 pJ against 25.2 (+8.8 pJ). +6.2 pJ of that is the
+stated macro power, a fixed 13 mW over twice the time; the reference stages,
+port buffers, input unit and clock tree, which run every cycle, add about
++1.9 pJ. The macros' own energy per sample hardly moves (6.08 to 6.43 pJ),
+since they are clocked on one cycle in two (own run's SAIF: line buffers on
+0.487 of cycles against 0.95, coefficient macros on 0.232 against 0.452), and
+the single lane costs what 2.3's two cost per sample (4.49 against 4.63 pJ).
+The project's own power run on 3.0's final netlist (KP1) reads 35.29 mW,
+0.26 mW above sign-off; on 2.3 at 888 ps it reads 0.48 mW above the scaled
+table.
+
+Idle (own runs KI1: clock running, no sample beat, the reference bus as in
+the workload, 20,000 cycles): 3.0 18.45 mW at 888 ps; 2.3 18.78 mW at 888 ps
+with the stated macro power at 13.0 mW, and 21.13 mW at 800 ps with 14.8 mW
+(the figure of LI1, reproduced). 3.0's idle power is mostly the stated macro
+power; of the rest, the reference stages (1.50 mW), port buffers (1.22) and
+tree (1.19).
+
+===================================  ==============  ==============  ==============
+idle, own runs                       2.3 at 800 ps   2.3 at 888 ps   3.0 at 888 ps
+===================================  ==============  ==============  ==============
+sequential                           1.914 mW        1.726 mW        1.704 mW
+combinational                        2.021 mW        1.830 mW        1.755 mW
+clock                                1.751 mW        1.576 mW        1.342 mW
+macros, Liberty (leakage)            0.645 mW        0.645 mW        0.645 mW
+stated macro power                   14.800 mW       13.000 mW       13.000 mW
+total                                21.131 mW       18.778 mW       18.446 mW
+===================================  ==============  ==============  ==============
+
+Release run and deck draws
+--------------------------
+
+KREL1 (``signoff run signoff/alf_4k.toml --release`` on commit 846c48b, KS1's
+layout) gave ``SIGNOFF PASS alf_4k: 31 passed; not applicable: antenna,
+rebuilt, levels``, with the lock (3 of 3), frozen, faults (27 of 27) and the
+record against KS1 (23 of 23). Five further draws of the decks group, each
+with its own ``--out`` (``--only decks --seed N``, KD1 to KD5), each passed
+DRC and LVS with 0 judged markers; the deck reads 47 of the die's 234 windows
+a draw:
+
+=====  ==========  ===============
+seed   verdict     stock markers
+=====  ==========  ===============
+1      PASS        28,143
+2      PASS        29,624
+3      PASS        29,037
+4      PASS        28,632
+5      PASS        27,610
+=====  ==========  ===============
+
+CI on a clean clone of 94a372e with an empty HOME (KCI) passed 22 checks in
+22.3 minutes under a load of about 20 on 15 cores, 3.0's bench (``4k-function``,
+50 s) among them.

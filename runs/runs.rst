@@ -1035,6 +1035,58 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 11,272
      - SIGNOFF PASS, 30 checks with frozen ports and pin order and 27 faults; 35.03 mW; 2,322 hold cells of 29,591 (7.8%); all 10 own checks pass
 
+   * - KP1
+     - 846c48b
+     - own power run on the workload, 3.0's and 2.3's final netlists at 888 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3.0 35.29 mW (sign-off 35.03); 2.3 51.08 mW with 13.0 mW stated (scaled sign-off 50.60); 34.1 against 25.3 pJ per output sample by the sign-off tables
+   * - KI1
+     - 846c48b
+     - own idle power runs, 20,000 cycles
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3.0 18.45 mW at 888 ps; 2.3 18.78 mW at 888 ps, 21.13 mW at 800 ps (LI1's figure)
+   * - KREL1
+     - 846c48b
+     - ``signoff run --release`` of 3.0
+     - +31.1
+     - \-
+     - +8.4
+     - \-
+     - 0
+     - 11,272
+     - release bars, nothing open: SIGNOFF PASS, 31 checks with the lock,
+       frozen, all 27 faults and the record against KS1 (23 of 23)
+   * - KD1 to KD5
+     - 846c48b
+     - decks check of 3.0, seeds 1 to 5, each with its own --out
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - each draw PASS with 0 judged markers (28,143, 29,624, 29,037, 28,632 and 27,610 stock markers), LVS traced
+   * - KCI
+     - 94a372e
+     - ``bash .ci/run`` on a clean clone, empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22 passed, 0 failed, 22.3 min with a load of about 20 on 15 cores (KS2, KREL1 and KD1 to KD5 beside it); ``4k-function`` 50 s
+
 How the figures were taken
 --------------------------
 
