@@ -934,7 +934,7 @@ on steps. The input groups keep their enables and reset terms; skid entry 3,
 behind its own gate, now loads whenever three beats are held. The coefficient
 register is enabled by ``word_en`` and the tag of the beat that read the word,
 and ``word_en`` is high in the cycle after a step, so it loads once a block,
-one cycle later than with two lanes.
+in the cycle after the step that brings the block to S0.
 
 Outline and floorplan
 ^^^^^^^^^^^^^^^^^^^^^
