@@ -406,3 +406,30 @@ seed   verdict     stock markers
 CI on a clean clone of 94a372e with an empty HOME (KCI) passed 22 checks in
 22.3 minutes under a load of about 20 on 15 cores, 3.0's bench (``4k-function``,
 50 s) among them.
+
+Clean build of all seven levels (KS2)
+-------------------------------------
+
+``make signoff`` on a clean clone of commit 846c48b with an empty HOME rebuilt
+releases 1.0 to 3.0 and signed each off in 144 minutes (with KREL1, KD1 to
+KD5, KCI and KP1 beside it for its first 70 minutes). All seven final DEFs are
+byte-identical to those of S3, E1, GS1, SS1, MS1, LS1 and KS1.
+
+::
+
+  SIGNOFF PASS alf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+  SIGNED OFF: the sign-off run and all 6 own checks passed
+  SIGNOFF PASS alf_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNED OFF: the sign-off run and all 5 own checks passed
+  SIGNOFF PASS alf_1g25: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNED OFF: the sign-off run and all 8 own checks passed
+  SIGNOFF PASS alf_1g25_spare: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNED OFF: the sign-off run and all 9 own checks passed
+  SIGNOFF PASS alf_1g25_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNED OFF: the sign-off run and all 8 own checks passed
+  SIGNOFF PASS alf_1g25_lp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNED OFF: the sign-off run and all 10 own checks passed
+  SIGNOFF PASS alf_4k: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNED OFF: the sign-off run and all 10 own checks passed
+
+The lock is not applicable in a clone that stands alone; KREL1 ran it.

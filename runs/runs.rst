@@ -1076,6 +1076,19 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 0
      - \-
      - each draw PASS with 0 judged markers (28,143, 29,624, 29,037, 28,632 and 27,610 stock markers), LVS traced
+   * - KS2
+     - 846c48b
+     - ``make signoff`` on a clean clone, empty HOME, seven levels
+     - +31.1
+     - \-
+     - +8.4
+     - \-
+     - 0
+     - 11,272
+     - final DEFs byte-identical to S3's, E1's, GS1's, SS1's, MS1's, LS1's
+       and KS1's; SIGNOFF PASS for all seven levels with the record and every
+       own check (6, 5, 8, 9, 8, 10 and 10); 144 min with KREL1, KD1 to KD5,
+       KCI and KP1 beside it for its first 70 minutes
    * - KCI
      - 94a372e
      - ``bash .ci/run`` on a clean clone, empty HOME
