@@ -405,7 +405,8 @@ seed   verdict     stock markers
 
 CI on a clean clone of 94a372e with an empty HOME (KCI) passed 22 checks in
 22.3 minutes under a load of about 20 on 15 cores, 3.0's bench (``4k-function``,
-50 s) among them.
+50 s) among them, and on a clean clone of a3b6d35 on an idle machine (KCI2)
+in 14.7 minutes (``4k-function`` 21 s).
 
 Clean build of all seven levels (KS2)
 -------------------------------------

@@ -1100,6 +1100,18 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - 22 passed, 0 failed, 22.3 min with a load of about 20 on 15 cores (KS2, KREL1 and KD1 to KD5 beside it); ``4k-function`` 50 s
 
+   * - KCI2
+     - a3b6d35
+     - ``bash .ci/run`` on a clean clone, empty HOME, idle machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22 passed, 0 failed, 14.7 min; ``4k-function`` (3.0's model tests and
+       twelve bench runs on 3.0's RTL) 21 s
+
 How the figures were taken
 --------------------------
 
