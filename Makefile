@@ -163,8 +163,9 @@ check-final: $(BUILD)/final.odb
 # for the ECO of release 1.1 on that database (make/eco.mk), for the 1.25 GHz grade of release 2.0
 # (make/grade.mk), for the grade with spare cells of release 2.1 (make/spare.mk), for the metal-only
 # ECO of release 2.2 on 2.1's database (make/spare_eco.mk) and for the grade laid out again for power
-# of release 2.3 (make/spare_lp.mk), and for the 4K derivative of release 3.0 (make/variant_4k.mk)
-signoff: final handoff eco-handoff eco-synth grade-handoff spare-handoff eco2-handoff lp-handoff 4k-handoff
+# of release 2.3 (make/spare_lp.mk), for the 4K derivative of release 3.0 (make/variant_4k.mk) and for
+# 2.3's netlist laid out again with fewer hold cells, release 2.4 (make/variant_ar.mk)
+signoff: final handoff eco-handoff eco-synth grade-handoff spare-handoff eco2-handoff lp-handoff 4k-handoff ar-handoff
 	status=0; \
 	SIGNOFF_RUN="$(run_signoff)" scripts/signoff.sh || status=1; \
 	SIGNOFF_RUN="$(run_signoff_eco)" SIGNOFF_LOG=build/signoff_eco1 SIGNOFF_CHECKS="$(ECO_CHECKS)" scripts/signoff.sh || status=1; \
@@ -173,6 +174,7 @@ signoff: final handoff eco-handoff eco-synth grade-handoff spare-handoff eco2-ha
 	SIGNOFF_RUN="$(run_signoff_eco2)" SIGNOFF_LOG=build/signoff_eco2 SIGNOFF_CHECKS="$(ECO2_CHECKS)" scripts/signoff.sh || status=1; \
 	SIGNOFF_RUN="$(run_signoff_lp)" SIGNOFF_LOG=build/signoff_lp SIGNOFF_CHECKS="$(LP_CHECKS)" scripts/signoff.sh || status=1; \
 	SIGNOFF_RUN="$(run_signoff_4k)" SIGNOFF_LOG=build/signoff_4k SIGNOFF_CHECKS="$(K4_CHECKS)" scripts/signoff.sh || status=1; \
+	SIGNOFF_RUN="$(run_signoff_ar)" SIGNOFF_LOG=build/signoff_ar SIGNOFF_CHECKS="$(AREC_CHECKS)" scripts/signoff.sh || status=1; \
 	exit $$status
 
 # Timing, electrical and clock checks alone, on the final layout

@@ -4,7 +4,7 @@ set -uo pipefail
 
 checks=(model-test function eco-function grade-function place check layout-early early equiv
   grade-place grade-check grade-layout-early grade-early grade-equiv spare-place spare-check spare-layout-early
-  spare-early spare-equiv eco2-function lp-function 4k-function)
+  spare-early spare-equiv eco2-function lp-function 4k-function ar-function)
 passed=0
 failed=0
 for check in "${checks[@]}"; do

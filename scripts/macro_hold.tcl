@@ -1,5 +1,7 @@
-# Hold into each macro's inputs at the fast corner and the macro clocks' lead at the slow one
+# Hold into each macro's inputs at the fast corner, setup into them and into the macro's clock gate
+# enable at the slow one, and the macro clocks' lead at the slow one
 # Environment: LAYOUT (a routed .odb), SDC, and the kit's views from flow/kit.tcl. Wires are extracted.
+# With LEAD_WINDOW ("low high", ps), the run fails when a macro's lead at the slow corner is outside it.
 
 source flow/kit.tcl
 source flow/settings.tcl
@@ -18,6 +20,42 @@ proc arrival {name scene} {
   return [expr {($early + $late) / 2}]
 }
 
+# The clock gate that drives a macro's clock pin, through buffers
+proc macro_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq {}} { error "Macro hold: the clock of [$inst getName] has no driver" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![string match BUF* $master]} { error "Macro hold: the clock of [$inst getName] comes from $master" }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc worst_slack {names kind} {
+  set worst 1e9
+  set worst_pin {}
+  foreach name $names {
+    foreach edge {rise fall} {
+      set slack [get_property [get_pins $name] slack_${kind}_$edge]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack; set worst_pin $name }
+    }
+  }
+  if {$worst_pin eq {}} { error "Macro hold: no $kind slack at [lindex $names 0]" }
+  return [list $worst $worst_pin]
+}
+
+set window {}
+if {[info exists ::env(LEAD_WINDOW)] && $::env(LEAD_WINDOW) ne ""} {
+  set window $::env(LEAD_WINDOW)
+  if {[llength $window] != 2} { error "Macro hold: LEAD_WINDOW is not \"low high\"" }
+}
+set outside 0
+
 set mean_slow [mean_clock_arrival core_clk slow]
 set mean_fast [mean_clock_arrival core_clk fast]
 set macros 0
@@ -31,17 +69,22 @@ foreach inst [[ord::get_db_block] getInsts] {
       lappend names "$macro/[[$iterm getMTerm] getName]"
     }
   }
-  set worst 1e9
-  set worst_pin {}
-  foreach name $names {
-    set slack [get_property [get_pins $name] slack_min_fall]
-    set rise [get_property [get_pins $name] slack_min_rise]
-    if {$rise < $slack} { set slack $rise }
-    if {$slack < $worst} { set worst $slack; set worst_pin $name }
-  }
+  lassign [worst_slack $names min] worst worst_pin
+  lassign [worst_slack $names max] setup setup_pin
+  set gate [macro_gate $inst]
+  set enable "[$gate getName]/ENA"
+  lassign [worst_slack [list $enable] max] gate_setup
   report_checks -path_delay min -scenes fast -to [get_pins $names] -format end -group_path_count 1 -digits 1
+  set lead [expr {$mean_slow - [arrival $macro/clk slow]}]
   puts [format "MACRO %s: %d inputs, worst hold %.1f ps at FF (%s); clock %.1f ps ahead of the mean at SS, %.1f at FF" \
-    $macro [llength $names] $worst $worst_pin [expr {$mean_slow - [arrival $macro/clk slow]}] \
-    [expr {$mean_fast - [arrival $macro/clk fast]}]]
+    $macro [llength $names] $worst $worst_pin $lead [expr {$mean_fast - [arrival $macro/clk fast]}]]
+  puts [format "SETUP %s: inputs %.1f ps at SS (%s); gate %s enable %.1f ps at SS, its clock %.1f ps ahead of the macro's" \
+    $macro $setup $setup_pin [$gate getName] $gate_setup \
+    [expr {[arrival $macro/clk slow] - [arrival "[$gate getName]/CLK" slow]}]]
+  if {[llength $window] && ($lead < [lindex $window 0] || $lead > [lindex $window 1])} {
+    puts [format "LEAD OUTSIDE %s: %.1f ps, window %s to %s ps" $macro $lead {*}$window]
+    incr outside
+  }
 }
 if {!$macros} { error "Macro hold: no macro in the layout" }
+if {$outside} { error "Macro hold: $outside macro clocks outside the lead window" }
