@@ -135,53 +135,92 @@ dict for {name input} $ref_roots {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock] || [dict exists $ref_roots [$inst getName]]} continue
       lassign [ref_place $iterm] x y
-      if {hypot($x - $rx, $y - $ry) > $reference_clock_reach * $dbu} continue
-      lappend near [list "[$inst getName]/[[$iterm getMTerm] getName]" $net]
+      set distance [expr {hypot($x - $rx, $y - $ry)}]
+      if {$distance > $reference_clock_reach * $dbu} continue
+      lappend near [list "[$inst getName]/[[$iterm getMTerm] getName]" $net $distance]
     }
   }
   dict set ref_candidates $name $near
 }
 
-# Trials: for each root, the tree nets whose pin within reach arrives nearest to its own less the
-# lateness asked away are tried, since the wire to the new pin changes the delay; the net whose
-# registers' mean arrival comes nearest the lead is kept, the present one included
-set moved_roots 0
+# Each root that is late gets a tap buffer of its own, standing at a tree pin and driving the wire
+# to the root, so that the roots do not load the upper nets or each other (moving the roots' inputs
+# onto those nets themselves slowed the roots moved before). Trials: the tree nets whose nearest pin
+# arrives early enough, with the first tap size, then the other sizes on the best two; the one that
+# brings the registers' mean arrival nearest the lead is kept, no tap at all included.
+proc ref_trial {name tap net pin master members} {
+  set input [$tap findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+  if {[[$tap getMaster] getName] ne $master} {
+    $tap swapMaster [[ord::get_db] findMaster $master]
+  }
+  lassign [ref_place [[ord::get_db_block] findITerm $pin]] x y
+  $tap setLocation [expr {int($x)}] [expr {int($y)}]
+  $tap setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set late [ref_lateness $members fast [mean_clock_arrival core_clk fast]]
+  set slew [get_property [get_pins "$name/[expr {[string match ICG* [[[[ord::get_db_block] findInst $name] getMaster] getName]] ? {CLK} : {A}}]"] slew_max]
+  puts [format "Reference clock trial: %s by a %s tap at %s: %+.1f ps at FF against the mean, root clock slew %.1f ps" \
+    $name $master $pin $late $slew]
+  set miss [expr {abs($late + $::reference_clock_lead) + ($slew > $::reference_clock_slew_max ? 1000 : 0)}]
+  return $miss
+}
+
+set tapped 0
 dict for {name input} $ref_roots {
   set members [dict get $ref_members $name]
   set late [ref_lateness $members fast [mean_clock_arrival core_clk fast]]
   set shift [expr {$late + $reference_clock_lead}]
   if {abs($shift) <= $reference_clock_tolerance} continue
   set here [ref_arrival "$name/[[$input getMTerm] getName]" fast]
-  set want [expr {$here - $shift}]
   set nets [dict create]
   foreach entry [dict get $ref_candidates $name] {
-    lassign $entry pin net
+    lassign $entry pin net distance
     if {$net eq [$input getNet]} continue
-    set miss [expr {abs([ref_arrival $pin fast] - $want)}]
+    set pin_arrival [ref_arrival $pin fast]
+    if {$pin_arrival > $here - $shift || $pin_arrival < $here - $shift - $reference_clock_window} continue
     set key [$net getId]
-    if {![dict exists $nets $key] || $miss < [lindex [dict get $nets $key] 0]} {
-      dict set nets $key [list $miss $net]
+    if {![dict exists $nets $key] || $distance < [lindex [dict get $nets $key] 0]} {
+      dict set nets $key [list $distance $net $pin]
     }
   }
+  if {![dict size $nets]} {
+    puts "Reference clocks: no tree pin within reach of $name arrives early enough"
+    continue
+  }
   set original [$input getNet]
-  set best [list [expr {abs($shift)}] $original]
-  foreach option [lrange [lsort -real -index 0 [dict values $nets]] 0 [expr {$reference_clock_trials - 1}]] {
-    set net [lindex $option 1]
+  set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $reference_clock_taps 0] \
+    -load_pins [get_pins "$name/[[$input getMTerm] getName]"] -buffer_name ref_tap -net_name ref_tap]]
+  set trials {}
+  dict for {key option} $nets {
+    lassign $option distance net pin
+    lappend trials [list [ref_trial $name $tap $net $pin [lindex $reference_clock_taps 0] $members] $net $pin [lindex $reference_clock_taps 0]]
+  }
+  foreach trial [lrange [lsort -real -index 0 $trials] 0 1] {
+    lassign $trial miss net pin
+    foreach master [lrange $reference_clock_taps 1 end] {
+      lappend trials [list [ref_trial $name $tap $net $pin $master $members] $net $pin $master]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $trials] 0] miss net pin master
+  if {$miss < abs($shift)} {
+    ref_trial $name $tap $net $pin $master $members
+    incr tapped
+  } else {
+    # no tap brings it nearer: the root goes back on its own net
+    set tap_net [[$tap findITerm Y] getNet]
     $input disconnect
-    $input connect $net
+    $input connect $original
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
     estimate_parasitics -placement
-    set miss [expr {abs([ref_lateness $members fast [mean_clock_arrival core_clk fast]] + $reference_clock_lead)}]
-    if {$miss < [lindex $best 0]} { set best [list $miss $net] }
   }
-  if {[$input getNet] ne [lindex $best 1]} {
-    $input disconnect
-    $input connect [lindex $best 1]
-  }
-  if {[lindex $best 1] ne $original} { incr moved_roots }
-  estimate_parasitics -placement
 }
 
-ref_report "after $moved_roots moves"
+ref_report "with $tapped taps"
 dict for {name input} $ref_roots {
   puts [format "Reference clocks: root %s (%d registers) from the net %s, %+.1f ps at FF against the mean" \
     $name [llength [dict get $ref_members $name]] [[$input getNet] getName] \
