@@ -24,7 +24,9 @@ who had no part in it (rows PW1 to PW5). The 4K derivative of release 3.0 was
 reviewed as a plan by one reader who had no part in it, against the RTL of the
 column phase and of 2.3's clock gating, the locked testbench and the first
 synthesis record; the reader found no serious fault and two minor ones (rows
-DK1 and DK2).
+DK1 and DK2). The area recovery of release 2.4 was reviewed as a plan by one
+reader who had no part in it, against the run records of 2.1, 2.3 and 3.0; the
+reader found two serious faults, two minor ones and a note (rows AR1 to AR5).
 The last column names the testbench runs, sign-off checks and run records that
 cover each case, and says how they came out.
 
@@ -633,6 +635,83 @@ cover each case, and says how they came out.
      - Fault ``k4_coef_register_on_step`` fails the workload run (KS1), as
        do the column phase's other three faults and the fourth skid entry's
 
+   * - AR1
+     - The power goal of 55.8 mW counted each removed delay cell's whole
+       power as saved. The sink pin and its wire still switch once a chain
+       goes, now driven by the original driver, so only part of the hold
+       cells' 1.05 mW comes back, and an early clock tap adds wire that
+       switches every cycle.
+     - serious
+     - Goal set at 56.1 mW, about 0.35 mW under 2.3's 56.46 mW, and the net
+       saving of each class measured before the layout work by the project's
+       power run with that class's delay cells bypassed.
+     - Run AB1 on 2.3's final netlist: bypassing all 6,629 delay cells saves
+       0.742 mW of their own 1.046 mW (71%); scan hops 0.271 (79%),
+       reference inputs 0.354 (86%), macro inputs 0.045 (23%, the macro's
+       5 fF data pins still switch), register paths 0.055. Sign-off's
+       ``power_mw`` on 2.4 (run AS1): 55.70 mW against the goal of 56.1. Clock taps
+       for the reference registers were dropped partly for their cost (run
+       AL4: clock group 5.79 to 6.02 mW)
+   * - AR2
+     - The reference measure's two halves worked against each other: with the
+       registers allowed late, the port path leaves less hold than the 12 ps
+       repair margin after extraction, and the estimate errs only on the
+       wires over LB0, so no calibration of it serves both the bus and the
+       rest of the block.
+     - serious
+     - The kit's estimate and the 12 ps margin stay; the reference registers'
+       clocks within about 5 ps of the mean at FF or a few ps ahead;
+       ``reference_hold_target`` stays until a routed layout without it shows
+       every reference input above the margin after extraction.
+     - On 2.4's tree the registers already stood within 5 ps of the mean at
+       FF (stage 1 +0.5, stage 2 +2.5 ps); the hold check counts from the
+       early arrival of a register at the mean to the late arrival of the
+       capturing one, so the derates alone take about 14 ps. Clock taps
+       asked for 15 ps ahead gave about 4 ps (run AL4) and, asked for 10 ps,
+       left 129 inputs under the margin (AL7), so they were dropped. With the
+       inputs' port buffers at regular threshold voltage, a layout without
+       the target kept every input at least 14.9 ps above hold after
+       extraction (AL6), and the target went. On the final layout (AS1) the
+       global-route estimate gives every input at least 13.7 ps; after
+       extraction all but ``ref_in_data[3]`` (9.6 ps) stand at 12.8 ps or
+       more, and ``ref_out`` at 33.0 ps or more (own run, table in the run
+       record); sign-off's worst hold at FF is that bit, +9.8 ps
+   * - AR3
+     - The macro tap is chosen at the tree step on placement parasitics, but
+       the aim is on the routed layout, where each kind of tap reads a
+       roughly constant amount more lead; without that offset the result is
+       2.3's under-lead or 3.0's over-lead.
+     - minor
+     - The tree step aims at 40 ps less the offset of the tap kind; the macro
+       hold run fails outside 30 to 50 ps; the lead is bounded by the macro
+       inputs' and gate enables' setup, measured on 2.3 first.
+     - On 2.3 (run AM0) the inputs had 144.4 to 249.1 ps of setup at SS and
+       the gate enables 142.9 to 184.0 ps; the macro hold run with the window
+       fails there (four macros at 15.3 to 25.3 ps). 2.4 tries each tree net,
+       tap size and threshold voltage at the tree step with the near taps'
+       routed offset of 4 ps (measured +2.4 to +8.4 ps in run AL2). Final
+       layout (AS1): 35.9 to 38.5 ps at SS, hold into the macros at FF 17.5 ps
+       or more; the own check ``ar-macro-hold`` passes
+   * - AR4
+     - Each stage of ``u_window.g_delay`` is its own register with three
+       clock gates, so every hop crosses two gated nets and cannot be put on
+       one leaf; the 362 cells would stay.
+     - minor
+     - The tree orders the gates' arrivals so that each stage is clocked no
+       later than the stage before; otherwise the measure is dropped and the
+       cells stay in the count.
+     - Ordered stage by stage (runs AL3), the column delay's delay cells went
+       from 300 to 543: a stage moved early makes its next hop late wherever
+       the next stage cannot follow within reach. The measure is dropped; the
+       final layout has 280 cells on 184 pins there (2.3: 362 on 291)
+   * - AR5
+     - The limits' comment gave the cell base as about 33,000, and the plan's
+       area landing as 6,000 to 6,030 um2 where its own figures give 5,955
+       to 5,990.
+     - note
+     - Both corrected in the plan and the locked limits.
+     - None needed
+
 The readers also worked through these parts of the plan and found no fault:
 the line-buffer rows and schedule, the window rows of each unit, the apron,
 the macro word widths and coefficient addresses, the 23-bit signed filter
@@ -704,3 +783,12 @@ chain and the die bound (about 4,480 um² of cells at most, 4.9% over the
 estimate), the west gap at 19.2 um and 98.6% with 1.0's contents, the 63 west
 and 38 east pins on M4 and M6, the macros' fit at the new height, and the size
 check's 72,000 cells.
+
+The area recovery reader found sound: the lock's clocks and port budgets and
+their first-match order, the same as 2.3's; the new goals, which only tighten;
+the area goal's arithmetic; the scan restitch's tail rule and its handling of
+the spares, for equivalence, the spare check and chains of 533 or 534; hold in
+shift mode, which the layout steps time at the functional period; the 30 ps
+rule for port registers and the skew goal with the reference registers at the
+mean; the ``[frozen]`` list against 2.3's final DEF; and start utilization,
+which the unchanged netlist keeps.

@@ -144,3 +144,23 @@ ar-signoff: ar-handoff
 	SIGNOFF_RUN="$(run_signoff_ar)" SIGNOFF_LOG=build/signoff_ar SIGNOFF_CHECKS="$(AREC_CHECKS)" scripts/signoff.sh
 
 endif
+
+# Hold of each reference input bit at FF with the global-route estimate (global route database) and
+# after extraction (final database), with the registers' clock arrival; the table in runs/ is this
+# target's output
+.PHONY: ar-reference-hold
+AREC_REFERENCE_TABLE := runs/alf_1g25_ar_reference_hold.csv
+ar-reference-hold: ar-final
+	for parasitics in global extract; do \
+	  layout=$$([ $$parasitics = global ] && echo groute || echo final); \
+	  MARGIN=12 PARASITICS=$$parasitics LAYOUT=$(AREC)/$$layout.odb SDC=$(GRADE_DIR)/constraints/alf_func.sdc \
+	    $(run_reference_hold) > $(AREC)/reference_hold_$$parasitics.log; \
+	  grep -E '^(Reference|Stage)' $(AREC)/reference_hold_$$parasitics.log; \
+	done
+	{ echo "# Hold slack (ps) of each reference input at FF on release 2.4's layout: global-route estimate, extraction"; \
+	  echo "# Written by make ar-reference-hold (scripts/reference_hold.tcl); do not edit"; \
+	  echo "port,global_route_ps,extracted_ps"; \
+	  join <(grep '^REF_IN' $(AREC)/reference_hold_global.log | awk '{print $$2, $$3}' | sort) \
+	       <(grep '^REF_IN' $(AREC)/reference_hold_extract.log | awk '{print $$2, $$3}' | sort) \
+	    | sort -V | tr ' ' ','; } > $(AREC_REFERENCE_TABLE)
+	test $$(grep -c '^ref_in' $(AREC_REFERENCE_TABLE)) -eq 513

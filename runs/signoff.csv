@@ -41,6 +41,27 @@ alf_1g25,setup_slack_ns,0.024966
 alf_1g25,synth_cells,30530
 alf_1g25,timed_endpoints,36846
 alf_1g25,wire_length_um,284368
+alf_1g25_ar,bench_cycles,21178
+alf_1g25_ar,bench_drain_waits,705
+alf_1g25_ar,bench_in_samples_per_kcycle,1999
+alf_1g25_ar,bench_stall_falls,3726
+alf_1g25_ar,bench_stall_lines,152
+alf_1g25_ar,bench_stall_longest_lag,1
+alf_1g25_ar,bench_stall_out_beats,18848
+alf_1g25_ar,bench_stall_withheld_pct,49.5
+alf_1g25_ar,cell_area_um2,6034.37
+alf_1g25_ar,core_area_um2,22641.5
+alf_1g25_ar,die_area_um2,23987.1
+alf_1g25_ar,excepted_endpoints,4
+alf_1g25_ar,exceptions,6
+alf_1g25_ar,hold_slack_ns,0.009807
+alf_1g25_ar,max_delays_ns,5.8
+alf_1g25_ar,period_ns,0.8
+alf_1g25_ar,power_mw,55.6978
+alf_1g25_ar,setup_slack_ns,0.025793
+alf_1g25_ar,synth_cells,30205
+alf_1g25_ar,timed_endpoints,35526
+alf_1g25_ar,wire_length_um,290619
 alf_1g25_eco1,bench_cycles,21178
 alf_1g25_eco1,bench_drain_waits,705
 alf_1g25_eco1,bench_in_samples_per_kcycle,1999
