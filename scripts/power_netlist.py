@@ -18,7 +18,7 @@ ROWS = UNITS + (TOP_REGISTERS, CLOCK_TREE, SPARES, PORT_BUFFERS, REPAIR, PHYSICA
 
 # Names that the layout steps give to the cells they add
 NAME_RULES = (
-    (re.compile(r"^(clkbuf_\S+|macro_clock\d+|macro_tap\d+|macro_relay\d+)$"), CLOCK_TREE),
+    (re.compile(r"^(clkbuf_\S+|macro_clock\d+|macro_tap\d+|macro_relay\d+|ref_tap\d+)$"), CLOCK_TREE),
     (re.compile(r"^spare_\d+_\w+$"), SPARES),
     (re.compile(r"^(input|output)\d+$"), PORT_BUFFERS),
     (re.compile(r"^(hold|rebuffer|remap|wire|split|clone|max_cap|max_length|load_slew)\d+$"), REPAIR),
