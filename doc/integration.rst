@@ -57,6 +57,15 @@ for the top is its clock figures and its power, given in "Release 2.3" below.
 Its views come from ``make lp-handoff`` in ``build/alf_1g25_lp/handoff/``,
 with the spare list beside the other views.
 
+Release 2.4 is release 2.3's synthesized netlist, byte for byte, laid out
+again with fewer hold-repair cells, a drop-in for 2.3: same ports, pin shapes
+and order, outline, supply straps, macros, constraints, port budgets, modes
+and clock at the pin, and 40 spare clusters by 2.1's rule. What differs for
+the SoC is the order of the flops in the 16 scan chains, so the test views
+are 2.4's own, and its clock figures and power, given in "Release 2.4"
+below. Its views come from ``make ar-handoff`` in
+``build/alf_1g25_ar/handoff/``, with the spare list beside the other views.
+
 Release 3.0 is a different block for a different part: the 4K derivative,
 2.3's function at one lane and 1.125 GHz in an outline of its own, 9.1%
 smaller in die area. Its ports, the side and layer of each pin, the order of
@@ -498,6 +507,61 @@ power runs LI1). Both include the 14.8 mW that the macros are stated to draw
 whatever they do. The idle figure falls because a macro not accessed takes no
 clock edge in 2.3. Both rest on the fakeram model, which charges clock energy
 on every edge in 2.2; a compiled memory would change both figures.
+
+Release 2.4
+-----------
+
+Release 2.4 is timed like release 2.3, with the same SDCs and port budgets,
+and is a drop-in for 2.3 (sign-off's frozen check: ports, pins, pin order and
+outline unchanged against 2.3's final DEF). Its layout figures (L) come from
+``make ar-handoff`` and sign-off run AS1 on the layout of commit 82023d2:
+
+.. list-table:: Release 2.4 clock insertion in the timing models, rising edge, in ps (L)
+   :header-rows: 1
+
+   * - corner
+     - max at 20 ps input slew
+     - min at 20 ps
+     - max at 60 ps
+     - min at 60 ps
+   * - SS (``alf_top_slow.lib``)
+     - 229.7
+     - 171.5
+     - 239.6
+     - 181.4
+   * - TT (``alf_top_typ.lib``)
+     - 175.4
+     - 131.0
+     - 182.9
+     - 138.6
+   * - FF (``alf_top_fast.lib``)
+     - 145.7
+     - 109.6
+     - 151.3
+     - 115.2
+
+The mean register clock arrival is 229.8 ps at SS, 3.5 ps later than 2.3's,
+so the top takes 2.4's own models. The registers spread by 28.5 ps of skew at
+SS (2.3: 28.1 ps), and the port registers lie within 9.3 ps of the mean
+(11.3 ps). The reference registers stand within 7 ps of the mean at SS, and
+the worst hold at a port is ``ref_in_data[3]`` at +9.8 ps at FF. Static IR
+drop is 1.00% on ``VDD`` and 0.86% on ``VSS`` (estimate).
+
+The scan chains are stitched again by clock leaf once the clock tree is
+built, so the order of the flops differs from 2.3's: the ports, the chain
+count (16), their lengths (533 to 534 flops, 8,541 in all, no spare) and the
+shift at 200 MHz are 2.3's, but the test program and the pattern set must be
+generated from 2.4's ``scan_chains.txt`` and netlist, not 2.3's. The
+manifest names the clock tree step's restitch as the chain list's maker. Every
+logic cell lies within 18.9 um of a full spare cluster, and ``spares.txt``
+lists the 720 spares.
+
+Power for the SoC's budget (estimates, TT, 1.25 GHz): 55.7 mW on the
+workload (2.3: 56.5 mW), with the 14.8 mW that the macros are stated to draw
+whatever they do; idle power is given in the run record of 2.4. What does not
+change for the SoC: ports, pins, outline, macros, supply, port budgets and the
+clock at the pin, so the SoC's timing at the top changes only by the models'
+figures above.
 
 Release 3.0
 -----------

@@ -4,7 +4,8 @@ Likasi-ALF release history
 This is the history of releases 1.0 to 3.0 of Likasi-ALF, with their
 targets, measured results and sign-off records. Every figure names the run
 that made it, and each run its commit. The current release of the 1.25 GHz
-grade, 2.4, is described in the README.
+grade, 2.4, is described in its run record (``runs/alf_1g25_ar.rst``) and in
+the README's targets table.
 
 Release 1.0 is the luma adaptive loop filter at 1.125 GHz, hardened flat in
 ASAP7 with five SRAM macros. Release 1.1 is an ECO on 1.0's routed database

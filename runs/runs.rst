@@ -9,7 +9,8 @@ synthesized netlist. The runs of release 2.2 edit 2.1's final layout, and
 judge it against 2.2's patched RTL. The runs of release 2.3 lay out 2.3's
 RTL (2.2's with ``alf_1g25_lp/patches/rtl.patch``) afresh, from its own
 synthesis. The runs of release 3.0 lay out 3.0's copy (2.3's RTL at one
-lane) from its own synthesis, in its own outline. Synthesis ran from commit 1dfc661. R0 repaired the placement that
+lane) from its own synthesis, in its own outline. The runs of release 2.4 lay out
+2.3's synthesized netlist again, byte for byte the same, in 2.3's outline. Synthesis ran from commit 1dfc661. R0 repaired the placement that
 1dfc661's flow gives, with a script of its own. R1 to R7 ran on the layout flow
 while it was being written, and R8 to R16 on the flow as committed in 1ffa5ba.
 R8 to R14 used earlier values of two of its settings (the macro clock reach
@@ -1111,6 +1112,169 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - 22 passed, 0 failed, 14.7 min; ``4k-function`` (3.0's model tests and
        twelve bench runs on 3.0's RTL) 21 s
+   * - AB1
+     - 141d4aa
+     - own power runs on 2.3's final netlist, each hold cell class bypassed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - as it is 56.99 mW; all 6,629 delay cells bypassed saves 0.742 mW of
+       their own 1.046 (scan hops 0.271, reference 0.354, macro inputs 0.045,
+       register paths 0.055)
+   * - AM0
+     - 141d4aa
+     - macro hold run on 2.3's routed layout
+     - \-
+     - \-
+     - +14.7
+     - \-
+     - \-
+     - \-
+     - leads 15.3 to 32.7 ps at SS; setup into the macros 144.4 ps and into
+       their gates' enables 142.9 ps at least; fails the 30 to 50 ps window
+       (four macros), the check's bad input
+   * - AL0
+     - working tree
+     - 2.4 final (scratch), first restitch
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - scan trace fails: chain 15 ends through an inverter pair shared with
+       logic, so the chain is inverted; tail rule now keeps an even count of
+       inverters
+   * - AL1
+     - working tree
+     - 2.4 final (scratch)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - restitch and 12 ps margin: 3,102 hold cells (scan hops 236, macro 719,
+       reference 1,469)
+   * - AL2
+     - working tree
+     - 2.4 final (scratch)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 6,118.9
+     - macro taps trimmed: routed leads 33.8 to 39.1 ps at SS
+   * - AL3
+     - 141d4aa
+     - 2.4 final (scratch)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - column delay ordered stage by stage: its delay cells 300 to 543,
+       measure dropped
+   * - AL4
+     - working tree
+     - 2.4 final (scratch)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 6,098.4
+     - reference taps asked for 15 ps ahead: -3.6 ps at FF; 3,030 hold cells
+   * - AT4
+     - working tree
+     - partial sign-off of AL4 (power, goals, slack, clocks)
+     - +30.2
+     - \-
+     - +8.9
+     - \-
+     - \-
+     - 6,098.4
+     - 56.44 mW, skew 40.6 ps: goals fail (area, power, skew)
+   * - AL5
+     - working tree
+     - 2.4 final (scratch), no reference hold target
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 6,062.1
+     - 42 reference inputs under 12 ps after extraction (2.8 ps at least):
+       the target stays
+   * - AL6
+     - e29f23e + trial
+     - 2.4 final (scratch), BUFx2 RVT reference port buffers, no target
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 6,051.7
+     - every reference input at least 14.9 ps after extraction: the target
+       goes
+   * - AT6
+     - e29f23e + trial
+     - partial sign-off of AL6
+     - +25.4
+     - \-
+     - +9.4
+     - \-
+     - \-
+     - 6,051.7
+     - 55.76 mW, skew 28.1 ps; area over its goal by 1.7 um²
+   * - AL7
+     - e29f23e + trials
+     - 2.4 final (scratch), reference taps asked for 10 ps ahead
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 6,026.2
+     - 129 reference inputs under 12 ps after extraction (0.8 ps at least):
+       taps dropped
+   * - AL8
+     - e29f23e + trials
+     - 2.4 final (scratch), hold repaired on the global routes only
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 6,034.4
+     - 2,490 hold cells; partial sign-off AT8: 55.70 mW
+   * - A1
+     - 82023d2
+     - 2.4 final (``make ar-final``, 8 threads)
+     - +25.8
+     - \-
+     - +9.8
+     - 0
+     - 0
+     - 6,034.4
+     - final DEF identical to AL8's; synthesized netlist, placement and
+       repaired placement byte-identical to 2.3's
+   * - AS1
+     - 82023d2
+     - ``signoff run --record`` of 2.4
+     - +25.8
+     - \-
+     - +9.8
+     - 0
+     - 0
+     - 6,034.4
+     - SIGNOFF PASS, 30 checks, frozen against 2.3 and 22 faults; 55.70 mW;
+       2,490 hold cells of 37,192 (6.7%); all 12 own checks pass
 
 How the figures were taken
 --------------------------
@@ -1158,6 +1322,9 @@ GS2 and GREL1). Release 2.1: the 1.25 GHz grade with spare cells (SP0, SX1,
 SX2, SS1, SS2a, SS2, SREL1 and SD1 to SD6). Release 2.2: a metal-only ECO on
 the spare base of 2.1 (MP1, MX1, MX2, MS0, MS1, MS2, MREL1, MD1 to MD5, MCI and MCI2). Release 3.0: the 4K
 derivative (KF1, KM1, KS0, KT1, KT2, KL1 to KL3, KX1, KS1 and the runs after it).
+Release 2.4: area recovery on the 1.25 GHz grade (AB1, AM0, AL0 to AL8, AT4,
+AT6, A1, AS1 and the runs after it; the AL runs and their partial sign-offs
+were built in scratch copies, see the release's run record).
 
 Full sign-off
 -------------
