@@ -157,10 +157,11 @@ ar-reference-hold: ar-final
 	    $(run_reference_hold) > $(AREC)/reference_hold_$$parasitics.log; \
 	  grep -E '^(Reference|Stage)' $(AREC)/reference_hold_$$parasitics.log; \
 	done
-	{ echo "# Hold slack (ps) of each reference input at FF on release 2.4's layout: global-route estimate, extraction"; \
+	{ echo "# Each reference input on release 2.4's layout: hold slack at FF (ps) and wire capacitance from the pin"; \
+	  echo "# to its port buffer (fF), with the global-route estimate and after extraction"; \
 	  echo "# Written by make ar-reference-hold (scripts/reference_hold.tcl); do not edit"; \
-	  echo "port,global_route_ps,extracted_ps"; \
-	  join <(grep '^REF_IN' $(AREC)/reference_hold_global.log | awk '{print $$2, $$3}' | sort) \
-	       <(grep '^REF_IN' $(AREC)/reference_hold_extract.log | awk '{print $$2, $$3}' | sort) \
-	    | sort -V | tr ' ' ','; } > $(AREC_REFERENCE_TABLE)
+	  echo "port,hold_global_route_ps,hold_extracted_ps,wire_global_route_ff,wire_extracted_ff"; \
+	  join <(grep '^REF_IN' $(AREC)/reference_hold_global.log | awk '{print $$2, $$3, $$4}' | sort) \
+	       <(grep '^REF_IN' $(AREC)/reference_hold_extract.log | awk '{print $$2, $$3, $$4}' | sort) \
+	    | awk '{print $$1, $$2, $$4, $$3, $$5}' | sort -V | tr ' ' ','; } > $(AREC_REFERENCE_TABLE)
 	test $$(grep -c '^ref_in' $(AREC_REFERENCE_TABLE)) -eq 513

@@ -1,4 +1,5 @@
-# Hold of each reference input bit at the fast corner, and of the reference outputs, on one layout
+# Hold of each reference input bit at the fast corner, and of the reference outputs, on one layout,
+# with the wire capacitance of each input's net from the pin to its port buffer
 # Environment: LAYOUT (.odb), SDC, PARASITICS ("global" for the global-route estimate, "extract" for
 # extraction), and the kit's views from flow/kit.tcl. With MARGIN (ps), counts the inputs below it.
 # Also gives the reference registers' clock arrival against the mean at FF and SS.
@@ -44,19 +45,30 @@ proc summary {label values} {
   set values [lsort -real $values]
   set count [llength $values]
   if {!$count} { error "Reference hold: no $label" }
-  puts [format "%s: %d, min %.1f, 10%% %.1f, median %.1f, max %.1f ps" $label $count [lindex $values 0] \
+  puts [format "%s: %d, min %.1f, 10%% %.1f, median %.1f, max %.1f" $label $count [lindex $values 0] \
     [lindex $values [expr {$count / 10}]] [lindex $values [expr {$count / 2}]] [lindex $values end]]
+}
+
+proc wire_capacitance {net} {
+  with_output_to_variable text [list report_net -digits 3 $net]
+  if {![regexp {Wire capacitance: ([-0-9.]+)} $text -> value]} {
+    error "Reference hold: no wire capacitance for $net"
+  }
+  return $value
 }
 
 # Inputs: the slack at each reference input port, each bit by its worst path
 set inputs {}
+set wires {}
 set below 0
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : ""}]
 foreach port [get_ports {ref_in_valid ref_in_data[*]}] {
   set slack [hold_slack $port]
   if {$slack eq ""} { error "Reference hold: no hold slack at [get_full_name $port]" }
-  puts [format "REF_IN %s %.1f" [get_full_name $port] $slack]
+  set wire [wire_capacitance [get_full_name $port]]
+  puts [format "REF_IN %s %.1f %.2f" [get_full_name $port] $slack $wire]
   lappend inputs $slack
+  lappend wires $wire
   if {$margin ne "" && $slack < $margin} { incr below }
 }
 set outputs {}
@@ -65,8 +77,9 @@ foreach port [get_ports {ref_out_valid ref_out_data[*]}] {
   if {$slack eq ""} { error "Reference hold: no hold slack at [get_full_name $port]" }
   lappend outputs $slack
 }
-summary "Reference inputs, hold at FF with $::env(PARASITICS) parasitics" $inputs
-summary "Reference outputs, hold at FF with $::env(PARASITICS) parasitics" $outputs
+summary "Reference inputs, hold at FF in ps with $::env(PARASITICS) parasitics" $inputs
+summary "Reference outputs, hold at FF in ps with $::env(PARASITICS) parasitics" $outputs
+summary "Reference inputs, wire capacitance from pin to port buffer in fF with $::env(PARASITICS) parasitics" $wires
 if {$margin ne ""} {
   puts "Reference inputs below the $margin ps margin: $below"
 }
@@ -81,6 +94,6 @@ foreach scene {fast slow} {
         lappend values [expr {[arrival "[$inst getName]/CLK" $scene] - $mean}]
       }
     }
-    summary "Stage $stage registers' clock against the mean at [expr {$scene eq {fast} ? {FF} : {SS}}]" $values
+    summary "Stage $stage registers' clock in ps against the mean at [expr {$scene eq {fast} ? {FF} : {SS}}]" $values
   }
 }
