@@ -853,6 +853,24 @@ ahead of the registers for hold into its inputs. Cells with slack are
 downsized on the global routes. The run record gives the power by group and
 unit, each measure's saving, and the power of the idle block.
 
+Release 2.4, area recovery on the faster grade
+----------------------------------------------
+
+Release 2.4 is release 2.3's synthesized netlist, byte for byte, laid out
+again with fewer hold-repair cells: its function at every port, cycle for
+cycle, ports, pin shapes and order, outline, macros, modes, port budgets and
+the clock at the pin are 2.3's, and its spare clusters follow 2.1's rule on
+its own placement. Its limits are the faster grade's with at most 6,050 um² of
+standard cells and at most 56.1 mW on the workload at 1.25 GHz.
+
+The layout differs from the clock tree step on. The 16 scan chains are
+stitched again by clock leaf once the tree is built, so their lengths (533 or
+534 flops) and ports are 2.3's but the order of the flops within them is
+2.4's own, given by the hand-off's chain list. Each macro's clock leads the
+registers' mean arrival by 30 to 50 ps at the slow corner on the routed
+layout. The reference input port buffers are of regular threshold voltage,
+and hold is repaired once, on the global routes, to 12 ps.
+
 Release 3.0, the 4K derivative
 ------------------------------
 
