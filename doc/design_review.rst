@@ -651,7 +651,7 @@ cover each case, and says how they came out.
        5 fF data pins still switch), register paths 0.055. Sign-off's
        ``power_mw`` on 2.4 (run AS1): 55.70 mW against the goal of 56.1. Clock taps
        for the reference registers were dropped partly for their cost (run
-       AL4: clock group 5.79 to 6.02 mW)
+       AT4: clock group 5.79 to 6.02 mW)
    * - AR2
      - The reference measure's two halves worked against each other: with the
        registers allowed late, the port path leaves less hold than the 12 ps
@@ -689,7 +689,7 @@ cover each case, and says how they came out.
        the gate enables 142.9 to 184.0 ps; the macro hold run with the window
        fails there (four macros at 15.3 to 25.3 ps). 2.4 tries each tree net,
        tap size and threshold voltage at the tree step with the near taps'
-       routed offset of 4 ps (measured +2.4 to +8.4 ps in run AL2). Final
+       routed offset of 4 ps (measured +2.4 to +8.4 ps in runs AL1 and AL2). Final
        layout (AS1): 35.9 to 38.5 ps at SS, hold into the macros at FF 17.5 ps
        or more; the own check ``ar-macro-hold`` passes
    * - AR4

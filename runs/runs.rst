@@ -1170,7 +1170,7 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 6,118.9
      - macro taps trimmed: routed leads 33.8 to 39.1 ps at SS
    * - AL3
-     - 141d4aa
+     - working tree
      - 2.4 final (scratch)
      - \-
      - \-
@@ -1275,6 +1275,51 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 6,034.4
      - SIGNOFF PASS, 30 checks, frozen against 2.3 and 22 faults; 55.70 mW;
        2,490 hold cells of 37,192 (6.7%); all 12 own checks pass
+   * - AP1
+     - 8648b8f
+     - own power runs on 2.4's final netlist, each hold cell class bypassed, and idle
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - as it is 56.21 mW (2.3: 56.99); all 2,490 delay cells bypassed would
+       save 0.309 mW more, 0.194 of it on the reference inputs; idle 20.66 mW
+       (2.3: 21.13)
+   * - AREL1
+     - f8dfde3
+     - ``signoff run --release`` of 2.4 (layout of 82023d2)
+     - +25.8
+     - \-
+     - +9.8
+     - 0
+     - 0
+     - 6,034.4
+     - SIGNOFF PASS, 31 checks: lock 3 of 3, frozen, faults 22 of 22, record
+       23 of 23
+   * - AD1 to AD5
+     - f8dfde3
+     - ``--only decks --seed 1`` to ``5``, each with its own ``--out``
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - DRC and LVS pass in each; 0 judged markers, stock 32,442, 32,650,
+       32,922, 31,877 and 30,028
+   * - ACI
+     - 5ae5e3b
+     - ``bash .ci/run`` on a clean clone, empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23 passed, 0 failed, 15.7 min with AS2 and the deck draws beside it;
+       ``ar-function`` (2.4's model tests and twelve bench runs) 26 s
 
 How the figures were taken
 --------------------------
