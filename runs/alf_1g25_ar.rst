@@ -81,7 +81,7 @@ The measures and their runs
 
 The layouts below were built in scratch copies at 4 or 8 threads from the
 same placement: AL1 to AL4 on the working tree while the tree step was
-written (AL3's flow is that of commit 141d4aa), the later ones on e29f23e
+written (around commit 141d4aa), the later ones on e29f23e
 with the trial patches of ``alf_1g25_ar/trials`` named. AL1 and AL2 also
 moved the reference registers' clock roots onto earlier tree nets (asked for
 5 and 15 ps ahead), which gave -1.5 and -1.4 ps at FF on the mean. The final
@@ -186,7 +186,32 @@ at FF, where the late capture and early launch derates take another 13 ps,
 so most data paths of a flop and an inverter (about 40 ps) still need a
 cell. The class's net power is 0.045 mW on 2.3 (AB1).
 
-Net power by class on 2.4's final netlist is in run AP1 below.
+Net power by class on 2.4's final netlist (run AP1, commit 8648b8f; the same
+method as AB1, with 2.4's typical SPEF):
+
+==================  =====  =====  ========  ========  ==========  ========  =====
+class (2.4)         cells  sinks  area um²  own mW    run mW      saving    share
+==================  =====  =====  ========  ========  ==========  ========  =====
+as it is            \-     \-     \-        \-        56.213      \-        \-
+scan hops           212    193    13.0      0.022     56.195      0.017     80%
+macro inputs        618    562    38.9      0.204     56.170      0.042     21%
+mixed               27     62     2.0       0.004     56.210      0.003     74%
+reference inputs    1,038  642    68.6      0.223     56.019      0.194     87%
+register paths      533    390    32.8      0.058     56.164      0.048     84%
+port inputs         62     53     4.0       0.005     56.209      0.004     72%
+all                 2,490  1,895  159.4     0.515     55.904      0.309     60%
+==================  =====  =====  ========  ========  ==========  ========  =====
+
+The project's run reads 56.21 mW on 2.4 against 56.99 on 2.3 (-0.77 mW;
+sign-off -0.76 mW), 0.52 mW over sign-off as on 2.3. Of the drop, the delay
+cells give about 0.43 mW (2.3's AB1 saving less 2.4's), the reference port
+buffers at RVT 0.28 mW (1.403 to 1.126 mW), and the clock tree takes back
+0.06 mW. What is left would give at most 0.31 mW more, 0.19 of it on the
+reference inputs.
+
+Idle (own run ``make power-idle``, 20,000 cycles at 800 ps, clock running, no
+sample beat, reference traffic): 20.66 mW on 2.4 against 21.13 mW on 2.3
+(LI1): other logic -0.53 mW, clock +0.07 mW.
 
 Macro clocks (AS1, ``ar-macro-hold``)
 -------------------------------------
@@ -209,9 +234,11 @@ lead is 3.7 to 7.5 ps over the tree step's. ``make ar-macro-hold`` passes on
 Reference inputs (AS1, ``make ar-reference-hold``)
 --------------------------------------------------
 
-Each bit's hold slack at FF with the global-route estimate (global route
-database) and after extraction (final database) is in
-``runs/alf_1g25_ar_reference_hold.csv``, written by ``make ar-reference-hold``.
+Each bit's hold slack at FF and the wire capacitance from its pin to its port
+buffer, with the global-route estimate (global route database) and after
+extraction (final database), are in ``runs/alf_1g25_ar_reference_hold.csv``,
+written by ``make ar-reference-hold`` (commit of this record); 2.3's figures
+come from the same script run on LS1's databases.
 
 =================================  ==================  ==================
 figure (own run)                   2.3                 2.4
@@ -225,15 +252,19 @@ stage 2 clock at FF: min/median    -0.2 / +3.2 ps      -3.7 / -0.1 ps
 stage 1 clock at SS: min/median    +0.9 / +2.4 ps      -1.0 / +0.4 ps
 stage 2 clock at SS: min/median    -0.9 / +1.5 ps      -6.9 / -0.5 ps
 reference hold cells               1,597               1,038
+pin wire, global route: median     10.4 fF             10.4 fF
+pin wire, extracted: median        9.2 fF              9.6 fF
 =================================  ==================  ==================
 
 (clock: the register's mean of early and late arrival less the mean register
 arrival.) The next bit after ``ref_in_data[3]`` has 12.8 ps. Sign-off's worst
 hold at FF is the same bit, +9.8 ps, and its output hold on ``ref_out`` at FF
 +48.1 ps. The bit was the outlier in 1.0 as well (record "Hold margin on the
-reference inputs"). The estimate at global route read 4 to 5 ps more than
-extraction on these inputs in 2.4's layouts (AL4: 26.9 against 21.2 ps at
-the worst bit), not less.
+reference inputs"). Its pin wire reads 13.4 fF at global route against
+8.3 fF extracted, and its hold 20.6 against 9.6 ps. The estimate runs more
+than 30% above extraction on 140 of the 513 pin wires; over all of them its
+median is 8% above (2.3: 13%), not twice as the old comment on the target
+said.
 
 Timing, clock and layout (AS1)
 ------------------------------
@@ -287,8 +318,8 @@ over 0.01 mW: hold and repair cells 1.914 to 1.415 mW (8,760 to 4,591 cells),
 port buffers 1.400 to 1.114 mW (the reference inputs' buffers at RVT), clock
 tree 4.727 to 4.789 mW (the macro taps' and gates' trims), ``u_window``
 3.940 to 3.965 mW, ``u_ref_stage2`` 0.854 to 0.833 mW, the lanes 10.287 to
-10.251 mW. Net power by class and idle power from the project's own runs are
-in run AP1.
+10.251 mW. Net power by class and idle power from the project's own runs
+(AP1) are under "Hold cells by class".
 
 Sign-off AS1
 ------------
@@ -312,6 +343,37 @@ Goals: ``bench_in_samples_per_kcycle`` 1999 (at least 1980), ``die_area_um2``
 0.300), ``clock_skew_ns`` 0.0285 (at most 0.040). Frozen: ports, pins, pin
 order and outline, 0 changes against 2.3's final DEF. DRC: 0 judged markers,
 31,903 stock. 2.3's 22 faults each fail the run that catches them on 2.3.
+
+Release run, deck draws, CI and clean build
+-------------------------------------------
+
+- AREL1 (``signoff run signoff/alf_1g25_ar.toml --release`` on the layout of
+  82023d2, tree at f8dfde3): SIGNOFF PASS, 31 checks, with lock (3 of 3),
+  frozen, faults (22 of 22) and record (23 of 23 against AS1's figures).
+- AD1 to AD5 (``--only decks --seed N``, N = 1 to 5, each with its own
+  ``--out``): DRC and LVS pass in each, 0 judged markers; stock markers
+  32,442, 32,650, 32,922, 31,877 and 30,028.
+- ACI (``bash .ci/run`` on a clean clone of 5ae5e3b, empty HOME): 23 passed,
+  0 failed, 15.7 minutes with AS2 and the deck draws running beside it;
+  ``ar-function`` takes 26 s.
+- AS2 (``make signoff`` on a clean clone of 82023d2, empty HOME, 137 minutes
+  with AREL1, the deck draws and ACI beside it): all eight final DEFs
+  byte-identical to those of S3, E1, GS1, SS1, MS1, LS1, KS1 and AS1; SIGNOFF
+  PASS for ``alf`` (29 checks), ``alf_eco1``, ``alf_1g25``,
+  ``alf_1g25_spare``, ``alf_1g25_eco1``, ``alf_1g25_lp`` and ``alf_4k`` (30
+  each) with every own check (6, 5, 8, 9, 8, 10, 10). For ``alf_1g25_ar`` it
+  failed two checks: ``faults``, since the disk filled while the checks
+  copied the project (no space left on device; 61 GB were free once old
+  sign-off folders were removed), and ``record``, since 82023d2 came before
+  AS1's figures were committed to ``runs/signoff.csv``; all 12 of 2.4's own
+  checks passed.
+- AS2b (``make ar-signoff`` on the same clone checked out at commit 657da09,
+  which holds AS1's figures, empty HOME, 19 minutes): the final DEF unchanged,
+  SIGNOFF PASS, 30 checks, ``faults`` 22 of 22 and ``record`` 23 of 23, and
+  all 12 own checks pass.
+- ACI2 (``bash .ci/run`` on a clean clone of 657da09, empty HOME): 23 passed,
+  0 failed, 14.3 minutes with AS2b beside it. A first try failed
+  ``equiv`` when the disk filled, as AS2 did.
 
 Own checks on AS1's layout
 --------------------------
@@ -342,4 +404,5 @@ check                          result
 
 Not run on 2.4: a flat top-level timing run with 2.4's views, and a power run
 of each intermediate layout (net power by class is measured on 2.3 and on the
-final layout only).
+final layout only). ``make power-units`` failed on 2.4's table until the
+power tables learnt the reference tap buffer (commit 85dd939).

@@ -1320,6 +1320,42 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - 23 passed, 0 failed, 15.7 min with AS2 and the deck draws beside it;
        ``ar-function`` (2.4's model tests and twelve bench runs) 26 s
+   * - AS2
+     - 82023d2
+     - ``make signoff`` on a clean clone, empty HOME, eight levels
+     - +25.8
+     - \-
+     - +9.8
+     - 0
+     - 0
+     - 6,034.4
+     - all eight final DEFs byte-identical to S3's, E1's, GS1's, SS1's,
+       MS1's, LS1's, KS1's and AS1's; SIGNOFF PASS for the seven earlier
+       levels with every own check (6, 5, 8, 9, 8, 10, 10); 2.4 failed faults
+       (disk full while copying the project) and record (the commit came
+       before AS1's rows), its 12 own checks passing; 137 min
+   * - AS2b
+     - 657da09
+     - ``make ar-signoff`` on AS2's clone at 657da09, empty HOME
+     - +25.8
+     - \-
+     - +9.8
+     - 0
+     - 0
+     - 6,034.4
+     - final DEF unchanged; SIGNOFF PASS, 30 checks, faults 22 of 22, record
+       23 of 23; all 12 own checks pass; 19 min
+   * - ACI2
+     - 657da09
+     - ``bash .ci/run`` on a clean clone, empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23 passed, 0 failed, 14.3 min with AS2b beside it (a first try failed
+       equiv on a full disk)
 
 How the figures were taken
 --------------------------
