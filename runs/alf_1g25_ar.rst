@@ -374,6 +374,9 @@ Release run, deck draws, CI and clean build
 - ACI2 (``bash .ci/run`` on a clean clone of 657da09, empty HOME): 23 passed,
   0 failed, 14.3 minutes with AS2b beside it. A first try failed
   ``equiv`` when the disk filled, as AS2 did.
+- ACI3 (``bash .ci/run`` on a clean clone of df47be9, empty HOME, idle
+  machine): 23 passed, 0 failed, 12.7 minutes; later commits change records
+  only.
 
 Own checks on AS1's layout
 --------------------------

@@ -1356,6 +1356,16 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - 23 passed, 0 failed, 14.3 min with AS2b beside it (a first try failed
        equiv on a full disk)
+   * - ACI3
+     - df47be9
+     - ``bash .ci/run`` on a clean clone, empty HOME, idle machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23 passed, 0 failed, 12.7 min; ``ar-function`` 18 s
 
 How the figures were taken
 --------------------------
