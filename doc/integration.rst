@@ -278,7 +278,9 @@ ends on the synchronizer. Every flop
 is an SDFH flop, whose output is inverted, so a chain of odd length inverts
 from ``scan_in`` to ``scan_out``. The flop order of each chain is in
 ``scan_chains.txt``. While ``scan_en`` is high every clock gate is open and
-every macro's chip enable is low, so the macros take no part in shift.
+every macro's chip enable is low, so the macros take no part in shift. A scan
+test leaves the coefficient store undefined (interface notes, Scan), so the
+host reloads its words after the reset that follows.
 
 Estimates and abstracts
 -----------------------

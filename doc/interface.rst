@@ -184,6 +184,8 @@ Both streams use valid and ready:
   ``pix_out_ready``, inside the specification's bound of three cycles.
 - ``pix_in_ready`` is also low in every cycle of the internal reset, and from
   the cycle after a stripe's last beat is taken until the stripe's drain ends.
+- With ``pix_out_ready`` high, ``pix_in_ready`` is high from the first cycle
+  after the internal reset ends.
 
 The bench checks both bounds on ``pix_in_ready`` in every run, and the stall
 runs also measure the lag after every fall of ``pix_out_ready`` (Testbench,
@@ -378,7 +380,7 @@ State
      - all disabled, set 0
    * - coefficient store
      - 256 words of 140 bits
-     - address ``set*32 + class``, when the packet's last beat is parsed
+     - address ``set*32 + class``, when the packet's fifth beat is parsed
      - by each sample at its coefficient read
      - not cleared
 
@@ -387,8 +389,9 @@ until a packet replaces them, so a stripe sent without a new header uses the
 last one. CTU row n holds lines 128n to 128n+127. A CTU control packet parsed
 while the last sample beat taken is of line r is written into the slot of CTU
 row ``floor(r/128) + 1``, where r is -1 between stripes. Each output sample
-takes its enable and set from the slot of its centre row's CTU row, as the
-slot stood when the sample's input beat (of line c+5) was taken. Classes 25 to
+takes its enable from the slot of its centre row's CTU row as the slot stood
+when its input beat (of line c+5) was taken, and both beats of a block take
+the set that the slot gave the block's first beat. Classes 25 to
 31 can be written but are not read. A disabled CTU passes the deblocked
 sample through at the same latency.
 
@@ -437,8 +440,9 @@ below give the exact rules with examples.
        both beats of a block use the same word
      - ``meet``
    * - CTU control and the CTU row switch
-     - the slot follows the line of the last sample beat taken, and a sample
-       takes the slot as it stood when its input beat was taken
+     - the slot follows the line of the last sample beat taken, a sample
+       takes its enable from the slot as it stood when its input beat was
+       taken, and both beats of a block take the set of its first beat
      - ``meet``, ``ctuwin``
    * - a hold between the read and the write-back of a line buffer word
      - no effect on the output
@@ -519,9 +523,13 @@ CTU control and the row switch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A CTU control packet is written into a slot chosen by the line ``r`` of the
-last sample beat taken before it, and every sample takes its enable and set
-from its slot as it stood when its own input beat was taken. Both rules work
-beat by beat, so a packet one beat earlier or later can change the outcome.
+last sample beat taken before it. Each output sample takes its enable from its
+slot as the slot stood when its input beat was taken, and both beats of a
+block take the set that the slot gave the block's first beat, because the
+coefficient store is read once per block. Both rules work beat by beat, so a
+packet one beat earlier or later can change the outcome. A control parsed
+between the two beats of a block, which only a control outside the legal
+window can be, gives the second beat the new enable and the old set.
 The legal window for the control of CTU row n is after the last beat of line
 128n-124 and before the first beat of line 128n. The control of row 0 is sent
 before the stripe's first beat. A packet in the window lands in the slot of
@@ -555,8 +563,9 @@ For example, the ``meet`` run (``H`` = 136, ``off`` = 64) sends the control
 of row 1 just before the first beat of line 128, and row 1 (centre rows 128 to
 135) takes it. It sends a second control just after that beat, which lands in
 slot 0 and gives centre rows 123 to 127 of row 0 its enables and sets. A third
-control, just before beat 125 of line 132, changes only the last output beat
-of centre row 127. The generator of the case checks that moving any of these
+control, just before beat 125 of line 132, falls between the two beats of
+block 61 of centre row 127 and changes only the enable of the second, the
+row's last output beat. The generator of the case checks that moving any of these
 packets by one beat changes the expected output. The ``meet`` run also fails
 when the slot follows the line of the last beat of a line rather than of the
 last beat taken (``ctu_slot_by_line_end``), which no other run catches. The
@@ -620,7 +629,9 @@ After a stripe's last beat the block drains five lines of padded rows and runs
 on until the stripe's last output beat has left the pipeline. ``pix_in_ready``
 stays low from the cycle after the last beat is taken until the drain ends,
 so whatever the host offers next (the next stripe's header, its packets or its
-first beat) waits at the input. Every packet sent between stripes is therefore
+first beat) waits at the input. With ``pix_out_ready`` high, ``pix_in_ready``
+rises at most 660 cycles after the edge that takes the stripe's last beat
+(1,315 with one lane). Every packet sent between stripes is therefore
 parsed after the last block of the previous stripe has read its coefficients.
 For example, a coefficient write sent right after a stripe of ``H`` = 16 that
 changes a word used by that stripe and the next leaves the first stripe with
@@ -643,8 +654,8 @@ from the second rising edge after ``core_rst_n`` falls to the second rising
 edge after it rises. While it is active, ``pix_in_ready`` and
 ``pix_out_valid`` are low in every cycle and no beat transfers on either
 stream. In the two cycles between the fall of ``core_rst_n`` and the internal
-reset both streams still run. Beats accepted in those cycles are lost with
-the rest of the data in flight, which includes the input buffer, the packet
+reset both streams still run. Sample beats accepted in those cycles are lost
+with the rest of the data in flight, which includes the input buffer, the packet
 being parsed and every output not yet taken.
 
 The minimum assertion of ``core_rst_n`` is 8 cycles. Two of them cover the
@@ -684,10 +695,10 @@ reset and its remaining beats are taken (``s4_no_discard_after_reset``).
 
 A reset inside a coefficient packet drops the packet. A word is written only
 if the packet's fifth beat was parsed before the internal reset began, and
-words written earlier stay in the store. The host cannot tell from the ports
-whether a fifth beat accepted shortly before the reset was still in the
-four-beat input buffer, so the outcome for such a packet is not specified and
-the host resends it. For example, the ``meet`` run ends its first stream with
+words written earlier stay in the store. A coefficient packet whose fifth beat
+was accepted more than one cycle before ``core_rst_n`` fell is written. For
+one accepted later the outcome is not specified, and the host resends it. For
+example, the ``meet`` run ends its first stream with
 a complete coefficient packet and the first three beats of another, lets the
 parser take them, and resets the block. After the reset it sends the last two
 beats of the cut packet, which are discarded, then two headers, a CTU control
@@ -715,4 +726,9 @@ Scan
 ``scan_en`` is held low in ``func``. While it is high, every macro chip enable
 is low and every clock gate is open. After shift the block's flops, the
 reference stages included, hold scan data, and ``core_rst_n`` must be asserted
-for at least 8 cycles before functional traffic resumes.
+for at least 8 cycles before functional traffic resumes. A scan test leaves the
+coefficient store undefined, so the host reloads every word that it uses after
+the reset that follows. Capture cycles, and any cycles between the fall of
+``scan_en`` and the internal reset, run the input parser on scan data, and the
+chip enables are gated only by ``scan_en`` and the internal reset, so the
+store can be written in those cycles.

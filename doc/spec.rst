@@ -136,10 +136,11 @@ same block and the same CTU.
 odd CTU rows (CTU row n holds lines 128n to 128n+127). A packet parsed while
 the last sample beat taken belongs to line ``r`` (``r`` = -1 from a stripe's last
 beat, or a reset, until the next stripe's first beat) is written into the slot of CTU row ``floor(r/128) + 1``.
-Every output sample takes its enable and set from the slot of its own centre
-row's CTU row parity, as the slot stood when the sample's input beat (the beat
-of line c+5) was taken. For the last five rows that beat is a drain beat, and
-the slots stand as at the stripe's last beat. The host therefore sends the packet for CTU row n after
+Each output sample takes its enable from the slot of its centre row's CTU row
+parity as the slot stood when its input beat (the beat of line c+5) was taken,
+and both beats of a block take the set that the slot gave the block's first
+beat. For the last five rows that beat is a drain beat, and the slots stand as
+at the stripe's last beat. The host therefore sends the packet for CTU row n after
 the last beat of line 128n-124 and before the first beat of line 128n; for row
 0 it is sent before the stripe's first beat. A packet sent earlier overwrites
 the slot that row n-2 is still reading, one parsed before line 128n-128
@@ -438,8 +439,8 @@ Memories
 Word a of a line buffer is read on beat 2a, the first of the two beats that
 carry its four columns, and written back with the new line shifted in on a
 later odd beat, so each macro sees at most one access per cycle. The
-coefficient store is read once per block, since the two beats of a block share
-class and set (the plan reads it on every beat). Every macro has a read
+coefficient store is read once per block, at the address formed from the
+block's class and its first beat's set (the plan reads it on every beat). Every macro has a read
 register at its pin edge that loads in the cycle after each read, whatever
 ``pipe_en`` is. The pipeline takes the word from it at the step at which the
 next read to that macro can first be issued, which is safe because the read
@@ -460,7 +461,7 @@ It is synchronized in two flip-flops; the internal reset is active from the
 second rising edge after ``core_rst_n`` falls to the second rising edge after
 it rises. The minimum assertion is 8 cycles: two for the synchronizer, one for
 ``pipe_en`` to rise, and the rest so that every clock-gated register sees at
-least four reset edges. Beats accepted in the two cycles
+least four reset edges. Sample beats accepted in the two cycles
 before the internal reset takes effect are lost with the rest of the data in
 flight. While the internal reset is active:
 
