@@ -33,7 +33,7 @@ stamp := scripts/stamp.sh
 kit_scripts := flow/kit.tcl flow/settings.tcl
 timing_scripts := flow/constraints.tcl flow/report.tcl $(FUNC_SDC)
 
-.PHONY: check-unknown check-scan ci model-test function layout-early equiv equiv-synth equiv-final all synth floorplan place repair cts groute route final picture views check check-final signoff signoff-timing early lint sim model clean FORCE
+.PHONY: check-unknown check-scan check-scan-cts check-cts equiv-cts ci sources model-test function layout-early equiv equiv-synth equiv-final all synth floorplan place repair cts groute route final picture views check check-final signoff signoff-timing early lint sim model clean FORCE
 
 all: place
 
@@ -159,6 +159,9 @@ check: $(BUILD)/place.odb
 check-final: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final $(run_check) scripts/check_floorplan.tcl
 
+check-cts: $(BUILD)/cts.odb
+	CHECK_DEF=$(BUILD)/cts.def CHECK_STAGE=cts $(run_check) scripts/check_floorplan.tcl
+
 # Sign-off: every stage to GDS and the views, the sign-off command, then our own checks; then the same
 # for the ECO of release 1.1 on that database (make/eco.mk), for the 1.25 GHz grade of release 2.0
 # (make/grade.mk), for the grade with spare cells of release 2.1 (make/spare.mk), for the metal-only
@@ -188,6 +191,9 @@ early: $(BUILD)/place.odb
 ci:
 	scripts/ci.sh
 
+# The sources of every level, copied and patched
+sources: eco-src grade-src spare-src eco2-src lp-src 4k-src ar-src
+
 model-test:
 	python3 model/test_model.py
 
@@ -207,6 +213,17 @@ equiv-synth: $(BUILD)/synth.v
 
 equiv-final: $(BUILD)/final.v
 	$(run_equiv) $(BUILD)/final.v $(BUILD)/equiv_final
+
+# A level whose clock tree step stitches the chains again is checked on that step's netlist too
+$(BUILD)/cts.v: $(BUILD)/cts.odb
+	NETLIST_DEF=$(BUILD)/cts.def NETLIST_OUT=$(BUILD)/cts.v $(call run_layout,netlist)
+
+equiv-cts: $(BUILD)/cts.v
+	$(run_equiv) $(BUILD)/cts.v $(BUILD)/equiv_cts
+
+check-scan-cts: $(BUILD)/cts.v
+	FOURSTATE_SIM="$(fourstate_sim)" python3 scripts/check_scan.py --netlist $(BUILD)/cts.v --chains $(BUILD)/scan_chains.txt \
+	  --work $(BUILD)/verif/scan_cts
 
 # Own checks: no unknown control output after reset (RTL and synthesized netlist), scan shift
 check-unknown: $(BUILD)/synth.v

@@ -10,7 +10,7 @@ ECO_CHECKS := eco-check-final eco-check-unknown eco-check-scan eco-equiv-final e
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*/*.sv model/*.py tests/cases/*)) design.json
 
-.PHONY: eco eco-src eco-synth eco-handoff eco-check-final eco-check-unknown eco-check-scan eco-equiv-final \
+.PHONY: eco eco-src eco-synth eco-early eco-handoff eco-check-final eco-check-unknown eco-check-scan eco-equiv-final \
   eco-stall eco-signoff eco-function eco-picture
 
 # Layout of 1.1 from 1.0's final database, with its GDS, picture and hand-off views
@@ -46,8 +46,12 @@ eco-function: $(ECO)/design.json
 # with BUILD set to the ECO's folder
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO)))
 
-# Synthesis of the patched RTL: the reference for equivalence
+# Synthesis of the patched RTL: the reference for equivalence, and the netlist of the early checks,
+# since 1.1's layout is made only from 1.0's routed database
 eco-synth: $(ECO)/synth.v
+
+eco-early: $(ECO)/synth.v
+	$(run_signoff_eco) --early $(ECO)/synth.v --out build/signoff/eco_early
 
 $(ECO)/synth.sha: $(ECO)/design.json FORCE
 	@$(stamp) $@ $(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC)

@@ -27,7 +27,7 @@ eco2_layout_make = $(eco2_make) -o $(abspath $(ECO2))/final.odb -o $(abspath $(E
 eco2_spare_files = --def $(ECO2)/final.def --netlist $(ECO2)/final.v --floorplan $(SPARE)/floorplan.def \
   --chains $(ECO2)/scan_chains.txt --used $(ECO2)/eco_spares.txt
 
-.PHONY: eco2 eco2-src eco2-synth eco2-function eco2-handoff eco2-picture $(ECO2_CHECKS) eco2-signoff
+.PHONY: eco2 eco2-src eco2-synth eco2-early eco2-function eco2-handoff eco2-picture $(ECO2_CHECKS) eco2-signoff
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO2)))
 
@@ -53,14 +53,18 @@ $(ECO2)/design.json: $(ECO2)/src.sha
 	done
 	python3 scripts/grade_design.py $(ECO2_SRC) $(GRADE_PERIOD_NS) --root --sdc $(GRADE_DIR)/constraints/alf_func.sdc > $@
 
-# Function checks of 2.2 (model, RTL and bench), as CI runs them
+# Function checks of 2.2 (model, RTL and bench, with coverage and mutants), as CI runs them
 eco2-function: $(ECO2)/design.json
 	cd $(ECO2_SRC) && python3 model/test_model.py
-	$(run_signoff_eco2) --only lock,design,bench --out build/signoff/eco2_function -j $(THREADS)
+	$(run_signoff_eco2) --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function -j $(THREADS)
 
-# Synthesis of the patched RTL in the copy: the reference for equivalence
+# Synthesis of the patched RTL in the copy: the reference for equivalence, and the netlist of the early
+# checks, since 2.2's layout is made only from 2.1's routed database
 eco2-synth: eco2-src
 	$(eco2_make) synth
+
+eco2-early: eco2-synth
+	$(run_signoff_eco2) --early $(ECO2)/synth.v --out build/signoff/eco2_early
 
 # ECO stage on 2.1's final database: the query, room and plan on the database; the edit and its routing
 # in a scratch session from the DEF, with the neighbouring nets held; the routed nets spliced into 2.1's

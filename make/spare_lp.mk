@@ -27,7 +27,7 @@ lp_spare_files = --def $(LP)/final.def --netlist $(LP)/final.v --floorplan $(LP)
   --chains $(LP)/scan_chains.txt
 
 .PHONY: lp lp-src lp-function lp-synth lp-place lp-cts lp-groute lp-final lp-handoff lp-picture \
-  lp-layout-early $(LP_CHECKS) lp-signoff
+  lp-layout-early lp-check-cts lp-early lp-equiv-cts lp-check-scan-cts $(LP_CHECKS) lp-signoff
 
 ifneq ($(abspath $(BUILD)),$(abspath $(LP)))
 
@@ -55,10 +55,11 @@ $(LP)/design.json: $(LP)/src.sha
 	done
 	python3 scripts/grade_design.py $(LP_SRC) $(GRADE_PERIOD_NS) --root --sdc $(GRADE_DIR)/constraints/alf_func.sdc > $@
 
-# Function checks of 2.3 (2.2's model tests, and 2.3's RTL in 2.2's bench), as CI runs them
+# Function checks of 2.3 (2.2's model tests, and 2.3's RTL in 2.2's bench, with coverage and mutants),
+# as CI runs them
 lp-function: $(LP)/design.json
 	cd $(LP_SRC) && python3 model/test_model.py
-	$(run_signoff_lp) --only lock,design,bench --out build/signoff/lp_function -j $(THREADS)
+	$(run_signoff_lp) --only lock,design,bench,coverage,mutants --out build/signoff/lp_function -j $(THREADS)
 
 # Synthesis and layout to GDS, by the make inside the copy
 lp-synth: lp-src
@@ -123,9 +124,23 @@ lp-check-macro-gates: lp-final
 	if python3 scripts/check_macro_gates.py $(LP)/macro_gates_bad.v; then \
 	  echo "the macro gate check passes a netlist with a macro clocked from the tree"; exit 1; fi
 
-# Placement checks
+# Placement checks; 2.3's macro clock taps are placed at the clock tree step, so the floorplan and
+# scan targets, the early constraint checks, equivalence with the RTL and the scan shift also run on
+# that step's layout and netlist
 lp-layout-early: lp-place
 	$(run_signoff_lp) -D stage=place --only placement,macros,grid --out build/signoff/lp_layout_early -j $(THREADS)
+
+lp-check-cts: lp-src
+	$(lp_make) check-cts
+
+lp-early: lp-cts
+	$(run_signoff_lp) --early $(LP)/cts.def --out build/signoff/lp_early
+
+lp-equiv-cts: lp-src
+	$(lp_make) equiv-cts
+
+lp-check-scan-cts: lp-src
+	$(lp_make) check-scan-cts
 
 # Sign-off of 2.3 and its own checks
 lp-signoff: lp-handoff

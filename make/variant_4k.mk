@@ -28,7 +28,7 @@ k4_spare_files = --def $(K4)/final.def --netlist $(K4)/final.v --floorplan $(K4)
   --chains $(K4)/scan_chains.txt --clusters $(K4_SPARE_CLUSTERS)
 
 .PHONY: 4k 4k-src 4k-function 4k-synth 4k-floorplan 4k-place 4k-cts 4k-groute 4k-route 4k-final 4k-handoff \
-  4k-picture 4k-layout-early $(K4_CHECKS) 4k-signoff
+  4k-picture 4k-layout-early 4k-check-cts 4k-early 4k-equiv-cts 4k-check-scan-cts $(K4_CHECKS) 4k-signoff
 
 ifneq ($(abspath $(BUILD)),$(abspath $(K4)))
 
@@ -51,10 +51,11 @@ $(K4)/design.json: $(K4)/src.sha
 	mv $(K4_SRC)/design.k4.json $(K4_SRC)/design.json
 	python3 scripts/grade_design.py $(K4_SRC) $(K4_PERIOD_NS) --root --sdc constraints/alf_func.sdc > $@
 
-# Function checks of 3.0 (2.2's model tests, and 3.0's RTL in 2.2's bench), as CI runs them
+# Function checks of 3.0 (2.2's model tests, and 3.0's RTL in 2.2's bench, with coverage and mutants),
+# as CI runs them
 4k-function: $(K4)/design.json
 	cd $(K4_SRC) && python3 model/test_model.py
-	$(run_signoff_4k) --only lock,design,bench --out build/signoff/4k_function -j $(THREADS)
+	$(run_signoff_4k) --only lock,design,bench,coverage,mutants --out build/signoff/4k_function -j $(THREADS)
 
 # Synthesis and layout to GDS, by the make inside the copy
 4k-synth: 4k-src
@@ -126,9 +127,23 @@ $(K4)/design.json: $(K4)/src.sha
 	if python3 scripts/check_macro_gates.py $(K4)/macro_gates_bad.v; then \
 	  echo "the macro gate check passes a netlist with a macro clocked from the tree"; exit 1; fi
 
-# Placement checks
+# Placement checks; the chains are stitched again at the clock tree step, so the floorplan and scan
+# targets, the early constraint checks, equivalence with 3.0's RTL and the scan shift also run on
+# that step's layout and netlist
 4k-layout-early: 4k-place
 	$(run_signoff_4k) -D stage=place --only placement,macros,grid --out build/signoff/4k_layout_early -j $(THREADS)
+
+4k-check-cts: 4k-src
+	$(k4_make) check-cts
+
+4k-early: 4k-cts
+	$(run_signoff_4k) --early $(K4)/cts.def --out build/signoff/4k_early
+
+4k-equiv-cts: 4k-src
+	$(k4_make) equiv-cts
+
+4k-check-scan-cts: 4k-src
+	$(k4_make) check-scan-cts
 
 # Sign-off of 3.0 and its own checks
 4k-signoff: 4k-handoff

@@ -23,7 +23,7 @@ ar_spare_files = --def $(AREC)/final.def --netlist $(AREC)/final.v --floorplan $
   --chains $(AREC)/scan_chains.txt
 
 .PHONY: ar ar-src ar-function ar-synth ar-floorplan ar-place ar-cts ar-groute ar-route ar-final ar-handoff \
-  ar-picture ar-layout-early $(AREC_CHECKS) ar-signoff
+  ar-picture ar-layout-early ar-check-cts ar-early ar-equiv-cts ar-check-scan-cts $(AREC_CHECKS) ar-signoff
 
 ifneq ($(abspath $(BUILD)),$(abspath $(AREC)))
 
@@ -135,9 +135,23 @@ ar-macro-hold: ar-final lp-final
 	  echo "the macro lead window passes 2.3's layout"; exit 1; fi
 	grep '^LEAD OUTSIDE' $(AREC)/macro_hold_bad.log
 
-# Placement checks
+# Placement checks; 2.4's own steps (reference port buffers and clock taps, macro clocks, the chains
+# stitched again) are at the clock tree step, so the floorplan and scan targets, the early constraint
+# checks, equivalence with the RTL and the scan shift also run on that step's layout and netlist
 ar-layout-early: ar-place
 	$(run_signoff_ar) -D stage=place --only placement,macros,grid --out build/signoff/ar_layout_early -j $(THREADS)
+
+ar-check-cts: ar-src
+	$(ar_make) check-cts
+
+ar-early: ar-cts
+	$(run_signoff_ar) --early $(AREC)/cts.def --out build/signoff/ar_early
+
+ar-equiv-cts: ar-src
+	$(ar_make) equiv-cts
+
+ar-check-scan-cts: ar-src
+	$(ar_make) check-scan-cts
 
 # Sign-off of 2.4 and its own checks
 ar-signoff: ar-handoff

@@ -1,4 +1,4 @@
-# Floorplan and scan targets on the DEF in CHECK_DEF, at CHECK_STAGE floorplan, place or final
+# Floorplan and scan targets on the DEF in CHECK_DEF, at CHECK_STAGE floorplan, place, cts or final
 
 source flow/settings.tcl
 
@@ -12,8 +12,8 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
-if {$stage ni {floorplan place final}} {
-  puts "CHECK_STAGE is $stage, not floorplan, place or final"
+if {$stage ni {floorplan place cts final}} {
+  puts "CHECK_STAGE is $stage, not floorplan, place, cts or final"
   exit 1
 }
 
@@ -193,7 +193,7 @@ dict for {label inst} $macros {
   }
 }
 
-if {$stage in {place final}} {
+if {$stage in {place cts final}} {
   set intruders 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
