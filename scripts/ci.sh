@@ -1,19 +1,31 @@
 #!/usr/bin/env bash
 # The checks of every landing, each a make target; prints one line per check and the totals
-# The sources of every level are copied first, in one make. The levels then run in five groups side
-# by side, each in order and on CI_THREADS threads, so that no two groups build the same folder.
+# The checks come in jobs, each a list of targets run in order on CI_THREADS threads. Up to CI_JOBS
+# jobs run side by side, longest first. No two jobs build the same folder, and every job but 1.0's
+# waits for the sources of all levels, which one make copies first.
 set -uo pipefail
 
 threads=${CI_THREADS:-3}
+slots=${CI_JOBS:-$(($(nproc) / 2))}
+((slots >= 1)) || slots=1
 
-groups=(
-  "function place check layout-early early equiv eco-function eco-early"
-  "grade-function grade-place grade-check grade-layout-early grade-early grade-equiv
+# name, whether it waits for the sources, targets; longest first
+jobs=(
+  "1.0-function|no|function"
+  "1.0-layout|no|place check layout-early early equiv"
+  "2.4-layout|yes|ar-cts ar-check ar-check-cts ar-layout-early ar-early ar-equiv-cts ar-check-scan-cts"
+  "2.0-2.1-layout|yes|grade-place grade-check grade-layout-early grade-early grade-equiv
    spare-place spare-check spare-layout-early spare-early spare-equiv"
-  "lp-function lp-cts lp-check lp-check-cts lp-layout-early lp-early lp-equiv-cts lp-check-scan-cts"
-  "ar-cts ar-check ar-check-cts ar-layout-early ar-early ar-equiv-cts ar-check-scan-cts ar-function"
-  "4k-function 4k-cts 4k-check 4k-check-cts 4k-layout-early 4k-early 4k-equiv-cts 4k-check-scan-cts
-   eco2-function eco2-early"
+  "2.2-function|yes|eco2-function"
+  "3.0-function|yes|4k-function"
+  "2.0-function|yes|grade-function"
+  "2.3-function|yes|lp-function"
+  "2.3-layout|yes|lp-cts lp-check lp-check-cts lp-layout-early lp-early lp-equiv-cts lp-check-scan-cts"
+  "1.1-function|yes|eco-function"
+  "3.0-layout|yes|4k-cts 4k-check 4k-check-cts 4k-layout-early 4k-early 4k-equiv-cts 4k-check-scan-cts"
+  "1.1-early|yes|eco-early"
+  "2.2-early|yes|eco2-early"
+  "2.4-function|yes|ar-function"
 )
 
 run_check() {
@@ -26,7 +38,7 @@ run_check() {
   fi
 }
 
-run_group() {
+run_job() {
   local check
   for check in $1; do
     run_check "$check"
@@ -35,27 +47,49 @@ run_group() {
 
 start=$SECONDS
 rm -f build/ci_results_*.txt
-{
-  run_check model-test
-  run_check sources
-} > build/ci_results_0.txt
-cat build/ci_results_0.txt
+run_check model-test > build/ci_results_model.txt
+cat build/ci_results_model.txt
 
-if grep -q '^FAIL sources' build/ci_results_0.txt; then
-  for group in "${groups[@]}"; do
-    for check in $group; do
-      echo "FAIL $check (not run: the sources could not be copied)"
-    done
-  done >> build/ci_results_0.txt
-else
-  for index in "${!groups[@]}"; do
-    run_group "${groups[$index]}" > "build/ci_results_$((index + 1)).txt" &
+# Sources in the background, then the jobs as slots free up
+run_check sources > build/ci_results_sources.txt &
+sources_pid=$!
+sources=running
+pending=("${!jobs[@]}")
+
+while :; do
+  if [ "$sources" = running ] && ! kill -0 "$sources_pid" 2>/dev/null; then
+    if grep -q '^PASS' build/ci_results_sources.txt; then sources=passed; else sources=failed; fi
+  fi
+
+  running=$(jobs -rp | wc -l)
+  left=()
+  for index in "${pending[@]}"; do
+    IFS='|' read -r -d '' name waits targets <<< "${jobs[$index]}"
+    if [ "$waits" = yes ] && [ "$sources" = failed ]; then
+      for check in $targets; do
+        echo "FAIL $check (not run: the sources could not be copied)"
+      done > "build/ci_results_$index.txt"
+    elif ((running < slots)) && { [ "$waits" = no ] || [ "$sources" = passed ]; }; then
+      echo "start $name" >&2
+      run_job "$targets" > "build/ci_results_$index.txt" &
+      running=$((running + 1))
+    else
+      left+=("$index")
+    fi
   done
-  wait
-  for index in "${!groups[@]}"; do
-    cat "build/ci_results_$((index + 1)).txt"
-  done
-fi
+  pending=("${left[@]}")
+
+  running=$(jobs -rp | wc -l)
+  if ((${#pending[@]} == 0 && running == 0)); then
+    break
+  fi
+  wait -n
+done
+
+cat build/ci_results_sources.txt
+for index in "${!jobs[@]}"; do
+  cat "build/ci_results_$index.txt"
+done
 
 passed=$(cat build/ci_results_*.txt | grep -c '^PASS ')
 failed=$(cat build/ci_results_*.txt | grep -c '^FAIL ')
