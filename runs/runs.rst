@@ -1366,6 +1366,60 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - \-
      - 23 passed, 0 failed, 12.7 min; ``ar-function`` 18 s
+   * - IP1
+     - ac8eb48
+     - ``make probe-ready`` (input handshake probes, RTL at two lanes and 3.0's at one)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ready at E+1 after every reset; drain 658 to 659 edges (two lanes) and
+       1309 to 1315 (one lane); cut coefficient packets written whenever
+       ``core_rst_n`` fell after edge t+1 (``runs/interface_probes.rst``)
+   * - CI0
+     - 195a877
+     - ``bash .ci/run`` on a clean clone, empty HOME, old runner
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23 passed, 0 failed, with three layouts and IP1 beside it (not timed)
+   * - CI1
+     - 558f55d
+     - ``bash .ci/run`` on a clean clone, empty HOME, five groups
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47 passed, 0 failed, 23 min 38 s, over the 20 min aim (``runs/ci.rst``)
+   * - CF1
+     - 558f55d
+     - 2.4 to the tree step with two planted faults (development clone)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ar-check-scan-cts`` fails on chain 15 (65 mismatches) and
+       ``ar-equiv-cts`` on ``ref_out_data[7]``; ``ar-check-cts`` and
+       ``ar-early`` pass
+   * - CI2
+     - 8aa0eb2
+     - ``bash .ci/run`` on a clean clone, empty HOME, jobs seven side by side
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47 passed, 0 failed, 16 min 5 s
 
 How the figures were taken
 --------------------------
