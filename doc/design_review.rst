@@ -108,8 +108,8 @@ cover each case, and says how they came out.
        their old values and a beat can transfer during reset.
      - serious
      - Both are low in every cycle of the internal reset. The synchronizer's
-       two-cycle latency is specified, and beats accepted before the reset
-       takes effect are lost with the data in flight.
+       two-cycle latency is specified, and sample beats accepted before the
+       reset takes effect are lost with the data in flight.
      - ``reset`` run (seeds 1 and 2) with the assertion in each cycle of a
        handshake and a transfer in the first cycle after reset passes
    * - R7
