@@ -39,6 +39,7 @@ run     commit    runner                                                 checks 
 CI0     195a877   one check after another                                23      not timed
 CI1     558f55d   five groups of levels side by side                     47      23 min 38
 CI2     8aa0eb2   jobs, seven side by side                               47      16 min 5
+CI3     787043f   jobs, seven side by side, with a full build beside it  47      30 min 0
 ======  ========  =====================================================  ======  =========
 
 Each run is ``bash .ci/run`` on a clean clone with an empty HOME, and each
@@ -50,7 +51,9 @@ of 3.0 and 2.2 (1,216 s) ran alone at the end. CI2 used 169 minutes of CPU.
 Its longest jobs were 2.4's layout (803 s, of which the tree step with its
 macro clock trials took 491 s), 2.0 with 2.1's layout (637 s), and the function
 groups with coverage and mutants (333 to 408 s each). The load average rose
-to about 18 on 15 cores while six function groups ran together.
+to about 18 on 15 cores while six function groups ran together. CI3 ran the
+final runner on commit 787043f while ``make signoff`` (run CS1) ran its
+sign-off runs beside it, which took it to 30 minutes (197 minutes of CPU).
 
 Fault run CF1
 -------------

@@ -1420,6 +1420,17 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - \-
      - 47 passed, 0 failed, 16 min 5 s
+   * - CI3
+     - 787043f
+     - ``bash .ci/run`` on a clean clone, empty HOME, with CS1 beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47 passed, 0 failed, 30 min 0 s (the full build CS1 ran its sign-off
+       beside it on eight threads); later commits change records only
 
 How the figures were taken
 --------------------------
