@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # The checks of every landing, each a make target; prints one line per check and the totals
-# The checks come in jobs, each a list of targets run in order on CI_THREADS threads. Up to CI_JOBS
-# jobs run side by side, longest first. No two jobs build the same folder, and every job but 1.0's
-# waits for the sources of all levels, which one make copies first.
+# The checks come in jobs, each a list of steps run in order on CI_THREADS threads; a step of targets
+# joined by + runs them side by side and waits for all (none of them writes what another reads). Up
+# to CI_JOBS jobs run side by side, longest first. No two jobs build the same folder, and every job
+# but 1.0's waits for the sources of all levels, which one make copies first.
 set -uo pipefail
 
 threads=${CI_THREADS:-3}
@@ -13,16 +14,16 @@ slots=${CI_JOBS:-$(($(nproc) / 2))}
 jobs=(
   "1.0-function|no|function"
   "1.0-layout|no|place check layout-early early equiv"
-  "2.4-layout|yes|ar-cts ar-check ar-check-cts ar-layout-early ar-early ar-equiv-cts ar-check-scan-cts"
+  "2.4-layout|yes|ar-place ar-cts+ar-check+ar-layout-early ar-check-cts+ar-early+ar-equiv-cts ar-check-scan-cts"
   "2.0-2.1-layout|yes|grade-place grade-check grade-layout-early grade-early grade-equiv
    spare-place spare-check spare-layout-early spare-early spare-equiv"
   "2.2-function|yes|eco2-function"
   "3.0-function|yes|4k-function"
   "2.0-function|yes|grade-function"
   "2.3-function|yes|lp-function"
-  "2.3-layout|yes|lp-cts lp-check lp-check-cts lp-layout-early lp-early lp-equiv-cts lp-check-scan-cts"
+  "2.3-layout|yes|lp-place lp-cts+lp-check+lp-layout-early lp-check-cts+lp-early+lp-equiv-cts lp-check-scan-cts"
   "1.1-function|yes|eco-function"
-  "3.0-layout|yes|4k-cts 4k-check 4k-check-cts 4k-layout-early 4k-early 4k-equiv-cts 4k-check-scan-cts"
+  "3.0-layout|yes|4k-place 4k-cts+4k-check+4k-layout-early 4k-check-cts+4k-early+4k-equiv-cts 4k-check-scan-cts"
   "1.1-early|yes|eco-early"
   "2.2-early|yes|eco2-early"
   "2.4-function|yes|ar-function"
@@ -39,9 +40,23 @@ run_check() {
 }
 
 run_job() {
-  local check
-  for check in $1; do
-    run_check "$check"
+  local step check
+  local -a pids outputs
+  for step in $1; do
+    if [[ $step != *+* ]]; then
+      run_check "$step"
+      continue
+    fi
+    pids=()
+    outputs=()
+    for check in ${step//+/ }; do
+      outputs+=("build/ci_step_$check.txt")
+      run_check "$check" > "build/ci_step_$check.txt" &
+      pids+=($!)
+    done
+    wait "${pids[@]}"
+    cat "${outputs[@]}"
+    rm -f "${outputs[@]}"
   done
 }
 
