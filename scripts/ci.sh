@@ -7,6 +7,9 @@
 set -uo pipefail
 
 threads=${CI_THREADS:-3}
+# The job that ends last when every job gets its share: it keeps normal priority, and the others run
+# at a lower one, so that it is not slowed while the function groups load every core
+lead=2.4-layout
 slots=${CI_JOBS:-$(($(nproc) / 2))}
 ((slots >= 1)) || slots=1
 
@@ -86,7 +89,11 @@ while :; do
       done > "build/ci_results_$index.txt"
     elif ((running < slots)) && { [ "$waits" = no ] || [ "$sources" = passed ]; }; then
       echo "start $name" >&2
-      run_job "$targets" > "build/ci_results_$index.txt" &
+      if [ "$name" = "$lead" ]; then
+        run_job "$targets" > "build/ci_results_$index.txt" &
+      else
+        (renice -n 10 -p "$BASHPID" > /dev/null; run_job "$targets") > "build/ci_results_$index.txt" &
+      fi
       running=$((running + 1))
     else
       left+=("$index")
