@@ -1,4 +1,4 @@
-CI on every level (CI0 to CI2, CF1)
+CI on every level (CI0 to CI8, CF1)
 ===================================
 
 Until commit 558f55d the test command placed only releases 1.0, 2.0 and 2.1.
@@ -25,10 +25,16 @@ What CI runs now
 - Coverage and mutants on the RTL of 2.2, 2.3 (which 2.4 ships) and 3.0, as
   well as 1.0, 1.1 and 2.0 (which 2.1 ships).
 
-The runner copies every level's sources in one make while 1.0's checks start.
-It then runs jobs of one level's function group or layout checks, longest
-first, up to one for every two cores, each on three threads. Releases 2.0
-and 2.1 share a job, since 2.1's placement takes 2.0's synthesized netlist.
+The runner runs jobs of one level's function group or layout checks, up to
+one for every two cores, each on three threads. The sources of the later
+levels are copies of the earlier ones', made by four jobs in order (1.1; 2.0
+and 2.1; 2.2; 2.3, 3.0 and 2.4), and each job starts once the copy it reads
+has passed; a job whose copy failed reports each of its checks as failed,
+not run. Releases 2.0 and 2.1 share a job, since 2.1's placement takes 2.0's
+synthesized netlist. In the jobs of 2.3, 2.4 and 3.0 the tree step runs
+beside the placement checks, and the tree step's checks beside each other.
+The copies and 2.4's layout, the longest path, keep normal priority; the
+other jobs run at a lower one.
 
 Runs
 ----
@@ -40,6 +46,11 @@ CI0     195a877   one check after another                                23     
 CI1     558f55d   five groups of levels side by side                     47      23 min 38
 CI2     8aa0eb2   jobs, seven side by side                               47      16 min 5
 CI3     787043f   jobs, seven side by side, with a full build beside it  47      30 min 0
+CI4     4c1b75c   as CI2, on an idle new machine                         47      20 min 46
+CI5     9b7c457   as CI4, tree steps beside their checks                 50      21 min 1
+CI6     810447c   as CI5, jobs off the longest path at lower priority    50      19 min 24
+CI7     87c3e14   as CI6, jobs after their copies, four side by side     56      23 min 53
+CI8     87c3e14   as CI7, seven side by side, with CS2 beside it         56      17 min 52
 ======  ========  =====================================================  ======  =========
 
 Each run is ``bash .ci/run`` on a clean clone with an empty HOME, and each
@@ -54,6 +65,21 @@ groups with coverage and mutants (333 to 408 s each). The load average rose
 to about 18 on 15 cores while six function groups ran together. CI3 ran the
 final runner on commit 787043f while ``make signoff`` (run CS1) ran its
 sign-off runs beside it, which took it to 30 minutes (197 minutes of CPU).
+
+CI4 was CI2's runner on a new machine, idle, and took 20 min 46 s. The last
+job to end was 2.4's layout: it waited 254 s for the sources, its tree step
+took 677 s, and its checks after the tree step ran one after another for
+312 s. CI5 ran that job's placement checks beside the tree step, and the
+tree step's checks beside each other (128 s), but the tree step took 611 s at
+a load of 17 to 18 on 15 cores, so the run took 21 min 1 s. In CI6 the other
+jobs ran at a lower priority: the tree step took 444 s and 2.4's job ended
+after 15.5 minutes, but 1.1's function group, which had waited for all the
+sources and then for a slot, ended last at 19 min 24 s. Nine cores had stood
+idle while the sources were copied (268 s). From CI7 on each job waits only
+for the copy it reads. CI7 ran four jobs side by side, beside the layouts of
+CS2, to try the runner, and took 23 min 53 s. CI8 ran seven side by side
+beside CS2's layouts and took 17 min 52 s; the copies took 263 s in all, the
+tree step of 2.4 480 s, and 2.3's function group ended last.
 
 Fault run CF1
 -------------

@@ -1431,6 +1431,75 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - 47 passed, 0 failed, 30 min 0 s (the full build CS1 ran its sign-off
        beside it on eight threads); later commits change records only
+   * - CS1
+     - 8aa0eb2
+     - ``make signoff`` on a clean clone, empty HOME, eight levels
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all eight layouts in 47 min; SIGNOFF PASS with every own check and
+       record 23 of 23 for 1.0, 1.1, 2.0, 2.1 and 2.2, and for 2.4 and 3.0
+       run beside it with their own ``--out`` (faults 22 of 22 and 27 of 27); 2.4's
+       12 own checks passed. The machine was stopped while 2.3's sign-off and
+       3.0's own checks ran, so those two are not finished and the logs are
+       lost
+   * - CI4
+     - 4c1b75c
+     - ``bash .ci/run`` on a clean clone, empty HOME, idle new machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47 passed, 0 failed, 20 min 46 s, over the 20 min aim: 2.4's tree step
+       took 677 s after 254 s of sources (``runs/ci.rst``)
+   * - CI5
+     - 9b7c457
+     - as CI4, 2.4's checks beside its tree step and each other
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 50 passed, 0 failed, 21 min 1 s (tree step 611 s at a load of 17 to 18)
+   * - CI6
+     - 810447c
+     - as CI5, jobs off the longest path at lower priority
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 50 passed, 0 failed, 19 min 24 s (tree step 444 s; 1.1's function group
+       ended last)
+   * - CI7
+     - 87c3e14
+     - as CI6, each job after the copy it reads; four jobs side by side, CS2
+       beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 56 passed, 0 failed, 23 min 53 s (a run of the runner, not of its time)
+   * - CI8
+     - 87c3e14
+     - ``bash .ci/run`` on a clean clone, empty HOME, seven jobs side by side,
+       CS2's layouts beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 56 passed, 0 failed, 17 min 52 s (``runs/ci.rst``)
 
 How the figures were taken
 --------------------------
