@@ -1,4 +1,4 @@
-CI on every level (CI0 to CI8, CF1)
+CI on every level (CI0 to CI9, CF1)
 ===================================
 
 Until commit 558f55d the test command placed only releases 1.0, 2.0 and 2.1.
@@ -51,6 +51,7 @@ CI5     9b7c457   as CI4, tree steps beside their checks                 50     
 CI6     810447c   as CI5, jobs off the longest path at lower priority    50      19 min 24
 CI7     87c3e14   as CI6, jobs after their copies, four side by side     56      23 min 53
 CI8     87c3e14   as CI7, seven side by side, with CS2 beside it         56      17 min 52
+CI9     634024d   as CI8, with CS2's sign-off runs beside it             56      35 min 51
 ======  ========  =====================================================  ======  =========
 
 Each run is ``bash .ci/run`` on a clean clone with an empty HOME, and each
@@ -80,6 +81,8 @@ for the copy it reads. CI7 ran four jobs side by side, beside the layouts of
 CS2, to try the runner, and took 23 min 53 s. CI8 ran seven side by side
 beside CS2's layouts and took 17 min 52 s; the copies took 263 s in all, the
 tree step of 2.4 480 s, and 2.3's function group ended last.
+CI9 ran the same runner on the next commit (records only) while CS2 ran its
+sign-off runs, which took it to 35 min 51 s, as in CI3.
 
 Fault run CF1
 -------------

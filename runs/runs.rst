@@ -1500,6 +1500,45 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - \-
      - \-
      - 56 passed, 0 failed, 17 min 52 s (``runs/ci.rst``)
+   * - CI9
+     - 634024d
+     - ``bash .ci/run`` on a clean clone, empty HOME, CS2's sign-off runs
+       beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 56 passed, 0 failed, 35 min 51 s
+   * - CS2
+     - 810447c
+     - ``make signoff`` on a clean clone, empty HOME, eight levels
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all eight layouts in 55 min, with CI7 and CI8 beside them; SIGNOFF PASS
+       with every own check and record 23 of 23 for 1.0 (29 checks, faults
+       14 of 14, 6 own checks, 1,108 s), 1.1 (30, faults 3 of 3, 5 own, 1,258
+       s) and 2.0 (30, faults 17 of 17, 8 own, 1,475 s). Stopped in 2.1's
+       sign-off so that the last five could run side by side; five at once
+       overloaded the machine (load about 60, no check group ended in 30 min)
+       and were ended; 2.4 was then run alone (CS2b), and 2.1, 2.2, 2.3 and
+       3.0 have no sign-off in CS2
+   * - CS2b
+     - 810447c
+     - ``make ar-signoff`` on CS2's clone, alone
+     - +25.8
+     - \-
+     - +9.8
+     - 0
+     - 0
+     - 6,034.4
+     - SIGNOFF PASS, 30 checks, faults 22 of 22, record 23 of 23; all 12 own
+       checks pass; 55.698 mW; 43 min
 
 How the figures were taken
 --------------------------
