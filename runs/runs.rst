@@ -1526,8 +1526,8 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
        s) and 2.0 (30, faults 17 of 17, 8 own, 1,475 s). Stopped in 2.1's
        sign-off so that the last five could run side by side; five at once
        overloaded the machine (load about 60, no check group ended in 30 min)
-       and were ended; 2.4 was then run alone (CS2b), and 2.1, 2.2, 2.3 and
-       3.0 have no sign-off in CS2
+       and were ended; 2.4 and 2.3 were then run alone (CS2b, CS2c), and 2.1,
+       2.2 and 3.0 have no sign-off in CS2
    * - CS2b
      - 810447c
      - ``make ar-signoff`` on CS2's clone, alone
@@ -1539,6 +1539,17 @@ netlist of 30,147 cells, which S4 synthesized again from a clean clone.
      - 6,034.4
      - SIGNOFF PASS, 30 checks, faults 22 of 22, record 23 of 23; all 12 own
        checks pass; 55.698 mW; 43 min
+   * - CS2c
+     - 810447c
+     - ``make lp-signoff`` on CS2's clone, alone
+     - +18.6
+     - \-
+     - +10.2
+     - 0
+     - 0
+     - 6,304.7
+     - SIGNOFF PASS, 30 checks, faults 22 of 22, record 23 of 23; all 10 own
+       checks pass; 56.459 mW; 49 min
 
 How the figures were taken
 --------------------------
